@@ -1,0 +1,182 @@
+====================
+fec3d design review
+====================
+
+The plan was reviewed twice before design work by reviewers who had only the
+requirements and the plan. Each finding below is a case that fails on the
+plan as it stood, with the fix taken into the fec3d specification and the
+bench run or other run that covers it. R1 to R9 come from the first review and
+S1 to S4 from the second. L1 to L4 were found while the specification was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a register after the decode-syndrome macro, an update that reads
+       entry E at edge c writes it at c + 2. An update that reads E at c + 2
+       gets the old entry, because forwarding only compares with c + 1, so a
+       column is lost and a later pass miscorrects. Two flips to one cube word
+       fail the same way.
+     - high
+     - Both read-modify-write loops run in one cycle from the macro's read
+       data to its own write port (about 390 ps, an estimate on the
+       typical-only SRAM views), with forwarding for the next cycle. All other
+       macro outputs stay registered.
+     - ``+test=rmw_same_entry`` (updates 1, 2 and 3 cycles apart, back-to-back
+       flips to one word, against the model)
+   * - R2
+     - After an idle gap of 6 cycles between cubes, 12 of every 16 fill
+       writes meet a drain read on the same single-port bank (also gaps of 4,
+       14, 22 and 28), and neither side can wait.
+     - high
+     - A 256-bit fill register. A fill write that meets a drain read waits one
+       cycle, which is always free. Every bank wrapper asserts one access per
+       cycle.
+     - ``+test=gaps`` (gaps of 0 to 15 cycles), ``+test=workload``
+   * - R3
+     - At 2e-3 with 32 lanes the first pass makes about 463 corrections
+       against 2 flips per cycle of application. With 32-entry queues the
+       lanes stall up to 99 cycles and the window overruns.
+     - high
+     - Flip queues hold a whole pass's flips for their bank, 176 entries. The
+       model's first-pass statistics give a minimum of 170 for less than one
+       overflow per million cubes.
+     - ``+test=workload`` (peak queue occupancy, first-pass tail),
+       ``+test=overrun`` (a queue fills and the lanes stall), the model's
+       statistics run
+   * - R4
+     - A stop with 10 cycles left, after which 32 corrections already decoded
+       flip one word (64 cycles on one bank), misses the drain. The kept line
+       count depended on stalls.
+     - high
+     - Flips are committed at each pass barrier and only committed flips are
+       applied. The cut rule drops the uncommitted flips and stops the update
+       network, so a cube leaves with exactly its completed passes.
+     - ``+test=overrun``, ``+test=burst`` (checked bit for bit against the
+       model at the reported pass count)
+   * - R5
+     - A noisy cube clean after pass 6. Revision A runs idle passes until the
+       cut of pass 10 and reports an overrun, while revision B stops after
+       pass 9 and reports none.
+     - high
+     - Convergence is defined in revision A. Later passes count as completed
+       and a cut after convergence is not an overrun.
+     - ``+test=converge_late`` on both revisions (same output, sideband,
+       registers and interrupt)
+   * - R6
+     - At power-up a clock gate's enable resets to closed, so flops behind it
+       never see the synchronous reset. ``out_valid`` keeps its power-up value
+       and stale flip-queue pointers flip bits of the first cube.
+     - high
+     - The gate wrapper ORs the domain's reset into the enable, and the
+       minimum reset length covers the synchroniser, the reset pipeline and
+       two more edges.
+     - ``+test=resets``, the four-state simulation after reset, gate-level
+       runs from random starts
+   * - R7
+     - At the end of each plane 64 y-line syndromes (four 128-bit words)
+       finish in one cycle, while the single-port arriving store takes one word
+       per cycle and one cycle in eight during a copy.
+     - medium
+     - A holding register for the four words, written out in the free slots.
+     - ``+test=workload`` (back to back with the copy running, against the
+       model)
+   * - R8
+     - The load needs about 296 cycles with the copies in it, and the
+       first-pass tail is 29 cycles at the 99.9th percentile (65 to 150 with
+       lane buffers of 2 or 1), which left about 26 cycles of margin.
+     - medium
+     - The x and y copies run during the previous cube's final z pass, so the
+       load is the z formation alone (262 cycles). Lane buffers hold 4
+       entries. The budget takes the model's tail.
+     - ``+test=workload`` (phase cycles, tail and margin from the registers),
+       the model's statistics run
+   * - R9
+     - With registers at the edges, latency comes to about 4,099 cycles
+       against the limit of 4,100.
+     - medium
+     - The window is what remains between the last fill write and the first
+       drain read (2,044 cycles), and the latency is a fixed constant of at
+       most 4,100.
+     - ``+test=workload`` (latency figure, a locked goal)
+   * - S1
+     - A pass reaches its barrier with 40 cycles left, no committed flips
+       waiting and 30 new flips for one bank. A cut rule that counts only
+       committed flips has not fired, the barrier commits 60 cycles of flips,
+       and about a third of them miss the window while the pass still counts.
+     - high
+     - The cut rule counts committed and uncommitted flips, so such a pass is
+       cut while 72 or more cycles are left and the cube leaves with all of a
+       pass's flips or none.
+     - ``+test=burst``, ``+test=overrun``
+   * - S2
+     - In the first pass one bank receives more corrections than its queue
+       holds. All are uncommitted, so none can be applied, the lanes stall and
+       the barrier waits for the lanes. The cube leaves with no pass although
+       most of the window was left. At 3.5e-3 the mean is 185 flips per bank,
+       so most cubes would.
+     - high
+     - Early commit. When a queue is full of uncommitted flips and the cycles
+       left cover the worst case of the rest of the pass, the pass is
+       committed at once, its flips commit as they enter, and it is never
+       cut.
+     - ``+test=overrun`` (3.5e-3, queue full and committed early, against the
+       model)
+   * - S3
+     - A core reset of about 5 ns (7 ``clk`` cycles) falls between two
+       ``pclk`` edges. The clk side of an event crossing clears, the pclk side
+       never sees the reset and reports an event that never happened.
+     - high
+     - Each reset reaches the far side of every crossing through that side's
+       synchroniser, which is kept cleared until the near side's reset value
+       has passed. Each minimum reset length covers both clocks.
+     - ``+test=reset_cdc`` (each reset at its minimum length in each cycle of
+       a crossing transfer), ``+test=resets``
+   * - S4
+     - Revision B's count was prepared as one more interrupt source. A cube
+       with corrections in its last three passes would then raise ``irq``,
+       where the requirement has the count mask the existing interrupt.
+     - high
+     - The count masks ``irq`` while it is not zero, status bits still set,
+       and any write clears it. A cube's count is taken no later than its
+       ``CUBE_DONE`` bit.
+     - ``+test=apb`` on revision B
+   * - L1
+     - With each flip queue taking one entry per cycle, eight lanes feed
+       each queue at 32 lanes. The first-pass tail at the 99.9th percentile is
+       45 cycles against the 40 allowed, and the second pass adds a tail of
+       5.
+     - low
+     - The budget takes 45 cycles for the first pass and 5 for the second
+       (99.9th percentiles), and the margin falls from 56 to 46 cycles.
+     - the model's statistics run, ``+test=workload``
+   * - L2
+     - With ``PASS_LIMIT`` = 4 the final pass is an x pass. If the copy of the
+       next cube may write the x and y stores from the start of the final
+       pass, it overwrites syndromes that this pass still reads and updates.
+     - high
+     - The copy may start at the final pass only when that pass is a z pass,
+       and otherwise when the cube stops.
+     - ``+test=apb`` (cubes at ``PASS_LIMIT`` 4, against the model)
+   * - L3
+     - With ``PASS_LIMIT`` = 0 no first pass starts, so the copy of the cube's
+       syndromes is never taken, the copy of the next cube cannot start, and
+       that cube is decoded from stale syndromes.
+     - high
+     - A window with no pass still takes its copy. The cube passes through
+       undecoded, without an overrun.
+     - ``+test=apb`` (a window at ``PASS_LIMIT`` 0 between decoded cubes)
+   * - L4
+     - A cube converges after 5 passes. Revision A reports the end of pass 12
+       as the end of its passes and revision B the cycle of its stop, so
+       ``LAST_END`` differs between the revisions.
+     - medium
+     - ``LAST_END`` gives the convergence cycle when the cube converged.
+     - ``+test=converge_late`` on both revisions

@@ -1,0 +1,153 @@
+=========================
+fec3d integration notes
+=========================
+
+fec3d is a hard macro for the chip's DSP. It decodes the 3D product code of
+the data-center interconnect, one cube of 64 x 64 x 64 bits every 2,048 cycles
+of a 1.41 GHz clock, at a constant latency of at most 4,100 cycles. Data enters
+from the demapper on the west edge and leaves to the deframer on the east
+edge, and the block is controlled over APB4 from the north. The chip carries
+eight instances. This note gives what the chip team needs to place, connect,
+time and test them. Ports, registers and protocols are in the fec3d interface
+document, and the design itself in the fec3d specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+   * - core
+     - ``clk`` (south edge, centre)
+     - 709 ps (1.41 GHz)
+     - 10 ns
+   * - APB
+     - ``pclk`` (north edge)
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Each instance builds its own clock trees from its clock ports, so the chip
+delivers ``clk`` and ``pclk`` to one pin each. The two clocks need no phase
+relation. Every crossing between them is synchronised inside the block.
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` the APB registers. Both are active
+low, may be asserted asynchronously, and are synchronised inside. Each may be
+used alone. A core reset drops the cubes in flight and clears the counts, and
+an APB reset clears the registers and the counts, while the core goes on
+decoding. Each reset must be held low for at least its minimum length, given
+in the fec3d specification, section Clocks and resets, because it must clear
+the far side of the crossings on the other clock too. Nothing of the block may
+be used until its release has passed the synchronisers. ``STATUS.CORE_READY``
+shows when the core is running.
+
+Port timing
+===========
+
+The block was closed against these budgets, which are the delays outside the
+block at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - outside the block
+   * - ``in_valid``, ``in_start``, ``in_data[127:0]``
+     - west
+     - ``clk``
+     - input arrives 0 to 285 ps after the clock edge
+   * - ``out_valid``, ``out_start``, ``out_data[127:0]``, ``out_overrun``,
+       ``out_passes[3:0]``
+     - east
+     - ``clk``
+     - output needed 355 ps before the clock edge
+   * - APB inputs
+     - north
+     - ``pclk``
+     - 4.5 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - north
+     - ``pclk``
+     - 4.5 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - ``clk`` and ``pclk``
+     - shift mode only, 10 ns
+
+The input port has no backpressure. The demapper must deliver each cube's
+2,048 words on consecutive cycles, or the partial cube is dropped as a
+framing error.
+
+Eight instances
+===============
+
+The instances are independent. Each has its own clocks, resets, APB select
+and ``irq``, and its own latency, which is the same constant for all of them.
+The eight ``pclk`` pins may share one clock and the APB signals one bus, with a
+``psel`` for each instance. ``ID`` reads the same value in every instance.
+
+Each instance has its own thermal hot spot, and the chip's thermal sensor for
+it sits in the block's 24 x 24 um keep-out, centred at 35% of the width from
+the west edge and at mid-height. The keep-out has no placement and an M1 to M4
+blockage, so the sensor and its wiring fit there.
+
+Power and routing
+=================
+
+Signals route on M1 to M7 inside the block. M8 and M9 carry its power mesh,
+and the chip connects power and ground to the M9 straps. ASAP7 has no layer
+above M9, so the chip routes no signals over the block. The block's static IR
+drop was held to 3% per rail on its own grid, with 6 mW per 256x256 macro,
+3 mW per 256x128 and 2 mW per 128x64. The chip grid's drop to the block's M9
+adds to that, so the chip's own share must be budgeted on top.
+
+The outline is a 1.6:1 rectangle, about 360 x 225 um at 56% starting
+utilisation. That figure is an estimate until the first synthesis fixes it,
+and the LEF gives the final one.
+
+Hand-off views
+==============
+
+Both revisions ship, each from its own routed database. ``make handoff``
+builds the views of both into ``build/fec3d/handoff/A`` and
+``build/fec3d/handoff/B``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed layout, merged with the cell and macro layouts
+   * - LEF
+     - outline, pins by edge, obstructions on M1 to M7, power pins on M9
+   * - Liberty
+     - timing models at the slow, typical and fast corners, each written
+       in a session of its own from an SDC without driving cells
+   * - netlist
+     - the routed Verilog netlist with the scan chains
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - the block's constraints for the functional and shift modes
+
+The three SRAM types have typical views only, so every timing arc of the
+Liberty views that ends at or starts from a macro pin is an estimate.
+
+Scan
+====
+
+Each instance has full scan with 32 chains. Chains 0 to 30 are on ``clk`` and
+chain 31 on ``pclk``, none mixes clocks, and every chain runs from
+``scan_in[i]`` to ``scan_out[i]``. Shift runs at 10 ns on both clocks with
+``scan_en`` and ``test_mode`` high. In functional operation the chip must hold
+``scan_en`` and ``test_mode`` low. The chip can join the instances' chains
+end to end or bring them out in parallel, 256 chains for eight instances.

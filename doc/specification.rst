@@ -1,0 +1,839 @@
+=====================
+fec3d specification
+=====================
+
+The design
+==========
+
+fec3d is the hard-decision decoder of a 3D product code for the DSP of a
+data-center interconnect. A cube holds 64 x 64 x 64 coded bits, and every
+64-bit line along x, y and z is an extended BCH (64,57) codeword that corrects
+one error and detects two. The block takes a cube in 2,048 cycles of 128 bits,
+decodes it in the next 2,044-cycle window and sends it out in the window after
+that, so it decodes one cube every 2,048 cycles at a constant latency. It runs
+on the core clock ``clk`` at 1.41 GHz (709 ps) in ASAP7, with an APB4
+interface on ``pclk`` (100 MHz, asynchronous to ``clk``) for control and
+status. The chip carries eight instances.
+
+Decoding works on line syndromes only. The input stage forms the syndromes of
+the x-lines and y-lines while the cube arrives, and the z syndromes are formed
+from the stored cube before decoding starts. The decoder then runs passes
+along x, y, z, x, and so on. In a pass each line of the pass axis is
+classified from its 8-bit syndrome by one of the decode lanes. A correction
+clears the line's own syndrome, adds the corrected position's column to the
+syndromes of the two lines that cross at that bit, and queues a bit flip for
+the cube store. Flips are committed at the end of each pass and applied to the
+stored cube in the background. The output stage reads the cube out with a
+sideband that says how many passes completed and whether the cube overran its
+window.
+
+The parameter ``LANES`` of the top module ``fec3d`` sets the number of decode
+lanes. It is 32, and 16 is allowed. A pass takes 4,096 / ``LANES`` read steps,
+so a window holds ``LANES`` / 8 iterations of three passes (12 passes with 32
+lanes, 6 with 16).
+
+The design is flat. It is built, placed and routed as one level, so its
+sign-off timing is flat timing and no budget is split between levels.
+
+Two revisions ship in one outline. Revision A is the frozen base. Revision B
+adds two functional changes as ECOs on the routed database of revision A
+(see `Revision B`_).
+
+The code
+========
+
+Lines and syndromes
+-------------------
+
+A line has positions 0 to 63. Positions 0 to 5 and 63 hold check bits and
+positions 6 to 62 hold data. The field is GF(2^6) with the polynomial
+x^6 + x + 1, and alpha is a root of it. The column of position j is this byte:
+
+- bits [5:0] = alpha^j and bit 6 = 1, for j = 0 to 62
+- bits [5:0] = 0 and bit 6 = 1, for j = 63 (the overall parity bit)
+
+Bit 7 is a spare that is always 0. The syndrome of a line is the XOR of the
+columns of its set bits. Its low six bits are the BCH syndrome S and bit 6 is
+the overall parity. A codeword has syndrome 0. Because alpha^0 to alpha^5 are
+the unit vectors, a systematic encoder writes the data's BCH syndrome straight
+into positions 0 to 5 and then sets position 63 to the parity of positions 0
+to 62. The reference model encodes a cube in the order x-lines, y-lines,
+z-lines, which leaves every line along every axis a codeword.
+
+A lane classifies a syndrome as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - parity (bit 6)
+     - S (bits 5:0)
+     - result
+   * - 0
+     - 0
+     - clean
+   * - 1
+     - alpha^j
+     - correct position j (0 to 62)
+   * - 1
+     - 0
+     - correct position 63
+   * - 0
+     - not 0
+     - detected double error, left for the other axes
+
+Odd parity with any S always gives a position, because x^6 + x + 1 is
+primitive and every nonzero S is some alpha^j. A line with three errors is
+therefore miscorrected now and then. The crossing axes repair it in later
+passes.
+
+For example, a single error at position 17 gives the syndrome 0x66
+(alpha^17 = 100110, parity 1), and the lane corrects position 17. Errors at
+positions 3 and 50 give 0x48 XOR 0x74 = 0x3C, which has even parity and a
+nonzero S, so the line is left alone.
+
+A correction at position p of a line zeroes that line's syndrome, XORs
+``column(p')`` into each of the two crossing lines (p' is the corrected bit's
+position along that crossing line) and flips the bit. Syndromes therefore
+equal the syndromes of the cube as it would stand with every queued flip
+applied, for as long as no update is dropped.
+
+Cube order
+----------
+
+Coordinates are (x, y, z), each 0 to 63. Input word w of a cube (0 to 2,047)
+carries plane z = w / 32 and the two x-lines y = 2 (w mod 32) and y + 1.
+Bit ``in_data[64h + x]`` is bit (x, 2 (w mod 32) + h, z). The output uses the
+same order.
+
+For example, word 33 carries plane z = 1 with the x-lines y = 2 (bits 63:0)
+and y = 3 (bits 127:64), so ``in_data[69]`` of word 33 is bit (5, 3, 1).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - input stage
+     - framing, two x-line syndromes per cycle, y-line accumulators for one
+       plane, a holding register for a finished plane's four y words,
+       arriving-store writes, fill packing
+   * - cube store
+     - eight bank wrappers with their port logic, skewed addressing, the z
+       syndrome former, drain reads, four flip appliers
+   * - syndrome stores
+     - three axes of four banks, lane reads and write-backs, read-modify-write
+       with next-cycle forwarding, the copy and load paths
+   * - decode lanes
+     - ``LANES`` lanes and the decode sequencer (window timer, phases, pass
+       barrier, cut and commit, convergence)
+   * - update network
+     - lane output buffers (4 entries each), eight syndrome-bank arbiters,
+       four flip-queue arbiters, four flip queues with head, commit and tail
+       pointers
+   * - output stage
+     - drain sequencing, output registers and sideband, APB4 registers,
+       interrupt, clock-domain crossings
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 34 20
+
+   * - store
+     - macro
+     - count
+     - organisation
+     - ports
+   * - cube buffers
+     - fakeram7_256x256
+     - 8
+     - 2 buffers of 4 banks, 256 words of four x-lines
+     - single port
+   * - arriving syndromes
+     - fakeram_256x128
+     - 2
+     - x-lines and y-lines of the arriving cube, 16 syndromes a word
+     - single port
+   * - decode syndromes
+     - fakeregfile_128x64
+     - 12
+     - 3 axes of 4 banks, 128 entries of 8 syndromes
+     - one read, one write, both on ``clk``
+
+The two cube buffers swap roles every window. One holds the cube being
+decoded (z formation reads, flip read-modify-writes). The other drains the
+previous cube and fills with the next one behind the drain.
+
+Skewed cube banks
+-----------------
+
+A cube word holds the four x-lines of one y-group g = y / 4 in one plane z.
+Word (g, z) lives in bank (g + z) mod 4 at address 4z + g / 4, and bit
+64 (y mod 4) + x of the word is bit (x, y, z). Four consecutive y-groups at one
+z (fill and drain order) and four consecutive planes at one y-group (z
+formation) always fall into four different banks, so every bank is read or
+written once per access of the full width.
+
+For example, bit (5, 22, 3) sits in y-group 5 of plane 3. Its word is in bank
+(5 + 3) mod 4 = 0 at address 4 x 3 + 1 = 13, at bit 64 x 2 + 5 = 133. The two
+input words 106 (y = 20, 21) and 107 (y = 22, 23) make up that cube word.
+
+The fill packs two input words into a 256-bit fill register and writes one
+cube word every other cycle. The drain reads one word every other cycle. Idle
+cycles between cubes shift the fill against the drain, so the two can meet on
+one bank. The drain read goes first and the fill write waits one cycle in its
+register. That cycle is always free, because fill and drain each use a bank at
+most every other cycle, and the drain still reads each word before the next
+cube's fill overwrites it. Every bank wrapper asserts one access per cycle.
+
+The decode buffer's banks see the z former during the load phase and the flip
+appliers after it, never both at once.
+
+The decode-syndrome macro ships with a model that has the wrong ports, so the
+project has its own model. A read and a write of one address on the same edge
+return the old entry.
+
+Syndrome store addressing
+-------------------------
+
+Each axis has a store of 4,096 line syndromes in four banks. The line index is
+L = 64 x outer + inner (12 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - outer
+     - inner
+   * - x-line (y, z)
+     - z
+     - y
+   * - y-line (x, z)
+     - z
+     - x
+   * - z-line (x, y)
+     - y
+     - x
+
+Eight syndromes form an entry. Entry E = L[11:3] (0 to 511) holds line L in
+slot L[2:0], at bits [8 slot + 7 : 8 slot] of the 64-bit word. The entry lies
+in bank L[4:3] (E mod 4) at bank address {L[11:6], L[5]} (E / 4, 0 to 127).
+
+For example, the x-line (y = 22, z = 3) has L = 214, so it is slot 6 of
+entry 26, in bank 2 at address 6.
+
+A pass reads its axis's store in steps. Step t (0 to 4,096 / ``LANES`` - 1)
+reads the entries t (``LANES`` / 8) to t (``LANES`` / 8) + ``LANES`` / 8 - 1,
+one per bank, and lane i decodes slot i mod 8 of the (i / 8)-th entry of the
+step. With 32 lanes step t reads all four banks at address t. With 16 lanes
+the even steps read banks 0 and 1 and the odd steps banks 2 and 3. Line L is
+thus read in step L / ``LANES`` by lane L mod ``LANES``. The x-line of the
+example is read by lane 22 in step 6 with 32 lanes.
+
+A correction at position p of line (outer o, inner n) updates these lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 36 36
+
+   * - pass
+     - corrected bit
+     - first crossing line
+     - second crossing line
+   * - x
+     - (p, n, o)
+     - y-line L = 64 o + p, column of n
+     - z-line L = 64 n + p, column of o
+   * - y
+     - (n, p, o)
+     - x-line L = 64 o + p, column of n
+     - z-line L = 64 p + n, column of o
+   * - z
+     - (n, o, p)
+     - x-line L = 64 p + o, column of n
+     - y-line L = 64 p + n, column of o
+
+The flip of bit (x, y, z) goes to the flip queue of cube bank
+(y[5:2] + z) mod 4 as address {z, y[5:4]} and bit {y[1:0], x}.
+
+For example, a correction at position 17 of the x-line (y = 22, z = 3) adds
+column(22) = 0x75 to the y-line L = 209 (entry 26, slot 1, bank 2,
+address 6) and column(3) = 0x48 to the z-line L = 1,425 (entry 178, slot 1,
+bank 2, address 44). Its flip goes to cube bank 0, address 13, bit 145.
+
+The pass axis's own store serves the lane reads (one entry per bank per step)
+and the write-backs that zero corrected lines. The other two stores serve the
+crossing updates as read-modify-writes, one per bank per cycle. The write data
+come from the macro's read data through the XOR and a forwarding multiplexer in
+one cycle, and an update to the same entry in the next cycle takes the
+forwarded word instead of the array's old one. That is the only distance at
+which the array can still hold the old value, so any sequence of updates gives
+the same syndromes as the same updates made one at a time.
+
+Arriving stores
+---------------
+
+The x arriving store word w = {z, y[5:4]} holds the 16 x-lines with those z
+and y[5:4], slot k = y[3:0] at bits [8k + 7 : 8k]. The y arriving store holds
+the y-lines in the same way with x in place of y. Word w thus holds the lines
+L = 16w to 16w + 15, which are the decode-store entries 2w and 2w + 1.
+
+The x and y decode stores are loaded from the arriving stores by a copy that
+runs during the previous cube's final pass. When that pass is a z pass its
+updates to the x and y stores are dropped, because nothing reads them again.
+The copy follows the arrival, yields one cycle in eight to the arriving-store
+writes, and ends early in the window. The load phase of the window is then the
+z formation alone.
+
+The x and y decode stores may be written by the copy only while no pass of the
+current window can still use them. That is from the start of the final pass
+when it is a z pass, and otherwise from the moment the cube stops. With a
+``PASS_LIMIT`` that is not a multiple of three the final pass is an x or y
+pass, which writes the x and y stores itself, so the copy waits for its end.
+
+The window
+==========
+
+Timeline
+--------
+
+Cycle t = 0 is the cycle in which ``in_start`` (word 0) is on the input port,
+and word w is on the port in cycle w. The input stage marks the cube ready in
+cycle 2,047 + F, where F (``FILL_TO_READY``) is a constant of the cube path
+that covers the fill register and its one-cycle wait. Window cycle 0 is the
+next cycle. The window lasts ``WINDOW_CYCLES`` = 2,044 cycles, whatever
+happens in it. Its last cycle, 2,043, carries the cube's result, and every
+committed flip has been written to its bank by the end of that cycle. The
+drain reads its first word in the next cycle.
+
+Latency from ``in_start`` to ``out_start`` is therefore 2,048 + F + 2,044 + O
+= 4,092 + F + O cycles, where O is the output stage's pipeline from the first
+drain read to ``out_start``. It is a constant, and F + O must not exceed 8
+cycles, which keeps the latency within the specification's 4,100 cycles. The
+window length is what remains between the last fill write and the first drain
+read under that limit.
+
+Cycle budget
+------------
+
+The table gives the window budget. A pass takes 4,096 / ``LANES`` read
+steps. A pass ends at its barrier, when every lane buffer and
+read-modify-write pipe is empty, which costs at most 10 cycles after the last
+read (read, decode, lane buffer, two register stages across the field,
+arbiter, read-modify-write read and write, barrier detection and commit). The
+first pass carries the heaviest update load, which backs up in the lane
+buffers and the syndrome banks and stretches that pass by a tail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - phase
+     - 32 lanes
+     - 16 lanes
+   * - load (z formation, 256 reads of all four banks, and its pipeline)
+     - 262
+     - 262
+   * - passes
+     - 12 x 128 = 1,536
+     - 6 x 256 = 1,536
+   * - pass barriers, at most 10 cycles each
+     - 120
+     - 60
+   * - first-pass tail at 2e-3, 99.9th percentile
+     - 45
+     - 8
+   * - second-pass tail at 2e-3, 99.9th percentile
+     - 5
+     - 4
+   * - final flip drain and hand-over
+     - 30
+     - 30
+   * - total
+     - 1,998
+     - 1,900
+   * - margin within 2,044
+     - 46
+     - 144
+
+The first-pass tail comes from the reference model's queueing simulation
+(`Monte Carlo figures`_). It counts the cycles after the last read step until
+every lane buffer is empty, with four-entry lane buffers, round-robin
+arbitration, one read-modify-write per syndrome bank per cycle and one entry
+per flip queue per cycle. The second pass carries about an eighth of the
+first pass's load and adds a short tail of its own. Later passes correct about
+one line each, and their tails fall within the barrier allowance.
+
+The final allowance covers the last pass's flips (a few at most at 2e-3, two
+cycles each), the cut allowance D of the cut rule and the hand-over of the
+result. The bench reads the phase boundaries of every cube from
+``LAST_TIMING`` and ``LAST_END`` (fec3d interface, section Registers) and
+reports them with the sustained workload.
+
+Flip queues
+-----------
+
+A flip queue holds every flip of a pass for its bank until the pass barrier,
+because only committed flips may be applied. The first pass brings the most.
+An x-line (y, z) sends its flip to bank (y[5:2] + z) mod 4, so each bank
+collects the corrections of exactly 1,024 x-lines, and a line is corrected in
+the first pass when it holds an odd number of errors. At a bit-error ratio of
+2e-3 that probability is (1 - (1 - 2 x 0.002)^64) / 2 = 0.113, so a bank's
+count is binomial with a mean of 116 and a standard deviation of 10.1.
+
+The depth for less than one overflow in a million cubes (the largest of four
+banks above the depth) is 170 entries by a binomial fit and 167 by a normal
+fit to the simulated counts. The queues hold 176 entries, which gives one
+overflow in about 3 x 10^7 cubes. An overflow costs stall cycles, not an
+overrun, because the pass is then committed early (`Early commit`_). The four
+queues hold 176 entries of 16 bits (8-bit word address and 8-bit bit index),
+about 11,000 flops.
+
+Committed flips are applied one per bank every two cycles (a read and a write
+of the single-port bank). The first pass's 116 flips per bank take about 230
+cycles, which overlaps the next two passes.
+
+Monte Carlo figures
+-------------------
+
+The reference model in ``model/`` gives these figures. They came from one run
+of ``python3 model/window_statistics.py --seed 1 --cubes 10000``, which prints
+its seed and cube count with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure (10,000 cubes, seed 1)
+     - 2e-3
+     - 3.5e-3
+   * - errors per cube, mean
+     - 523.9
+     - 917.6
+   * - first-pass corrections per cube, mean
+     - 462.9
+     - 741.5
+   * - first-pass flips per bank, mean and standard deviation
+     - 115.7, 10.1
+     - 185.4, 12.3
+   * - first-pass flips per bank, largest of 40,000 banks
+     - 161
+     - 237
+   * - corrections in passes 1, 2 and 3, mean
+     - 462.9, 62.4, 0.97
+     - 741.5, 179.8, 8.3
+   * - cubes converged within 6 passes
+     - 10,000
+     - 9,922
+   * - cubes converged within 12 passes
+     - 10,000
+     - 10,000
+   * - cubes with errors left after convergence
+     - 0
+     - 0
+
+At 2e-3, 6,253 cubes converged after 5 passes and 3,747 after 6. At 3.5e-3 the
+counts were 195 after 5, 9,727 after 6 and 78 after 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - first pass at 2e-3 (same run)
+     - 32 lanes
+     - 16 lanes
+   * - corrections per cycle, all lanes
+     - 3.62
+     - 1.81
+   * - updates per syndrome bank per cycle
+     - 0.904
+     - 0.452
+   * - tail, syndrome banks only: mean, 99.9th percentile, largest
+     - 16.0, 40, 47
+     - 1.6, 7, 11
+   * - tail, syndrome banks and flip-queue ports: mean, 99.9th percentile,
+       largest
+     - 20.5, 45, 50
+     - 1.9, 8, 11
+   * - largest tail of passes 2 to 4, with flip-queue ports: 99.9th
+       percentile, largest
+     - 5, 7
+     - 4, 6
+
+At 32 lanes the flip queues are loaded as heavily as the syndrome banks (eight
+lanes of each step feed each queue), so the budget takes the tail with both.
+
+Decoding rules
+==============
+
+Passes
+------
+
+The window runs passes p = 0 to P - 1 along axis p mod 3 (x, y, z, x, ...),
+where P = min(``PASS_LIMIT``, 3 x ``LANES`` / 8) and ``PASS_LIMIT`` is sampled
+in window cycle 0. The first pass starts when the z load is done and the copy
+of the cube's x and y syndromes is complete.
+
+In a pass every line of the axis is decoded once, from its syndrome as it
+stood at the start of the pass. A pass never changes a syndrome of its own
+axis other than by zeroing a corrected line, so this is the same as decoding
+the lines one after another. A correction writes the line's own syndrome back
+as zero, updates the two crossing lines in the other stores, and queues a flip
+in the flip queue of its cube bank. The pass ends at its barrier, when every
+lane buffer and read-modify-write pipe is empty, and its flips are committed
+there. Results therefore never depend on stalls.
+
+In the final pass, when it is a z pass, the updates to the x and y stores are
+dropped, because the copy of the next cube may be writing them.
+
+Commit rule
+-----------
+
+A flip queue has a head, a commit pointer and a tail. New flips enter at the
+tail. At the barrier of a pass the commit pointer moves to the tail, and the
+applier of the bank takes flips from the head up to the commit pointer, one
+every two cycles. Only committed flips are ever applied. A cut moves the tail
+back to the commit pointer, which drops the flips of the cut pass.
+
+Cut rule
+--------
+
+Let left = 2,043 - (window cycle), Q_b the committed flips of bank b not yet
+applied, U_b the uncommitted flips of bank b, and D = 12 cycles. A running
+pass that has not been committed early is cut as soon as
+
+    left < 2 max_b (Q_b + U_b) + D.
+
+After that point the pass could never be committed in time. A cut drops the
+uncommitted flips, stops the update network's writes and ends the passes of
+the window. A pass that reaches its barrier uncut is committed, and the rule
+guarantees that its flips are applied by the end of the window.
+
+Because the rule counts the uncommitted flips, it also covers a pass that
+reaches its barrier late. Take a pass that would reach its barrier with 40
+cycles left, with no committed flips waiting and 30 new flips for one bank. It
+is cut as soon as left falls below 2 x 30 + 12 = 72, well before its barrier,
+so the cube leaves with all of a pass's flips or none of them.
+
+D covers the pipeline between the counts and the last write.
+
+- The counts are registered and the comparison is registered, so the cut acts
+  two cycles after the state it judged. In those cycles left falls by two and
+  one bank can take two more flips (four cycles of application), which is six
+  cycles.
+- After the barrier the commit pointer moves and the applier sees it, which is
+  two cycles before the first committed flip is taken.
+- The last flip taken has its read and write still to do, which is two more
+  cycles.
+- Two cycles are kept for the applier's phase (a flip is taken at most every
+  other cycle).
+
+Early commit
+------------
+
+A flip queue that is full of uncommitted flips would stall the lanes, and the
+barrier would wait for the lanes, so nothing would move until the cut. When a
+flip queue is full and holds uncommitted flips, the running pass is therefore
+committed at once if
+
+    left >= 2 (max_b (Q_b + U_b) + R) + S + D,
+
+where R is the number of lines of the pass not yet read and S the number of
+read steps left. The right-hand side assumes that every unread line corrects
+into the fullest bank. From then on the pass's flips are committed as they
+enter, the appliers free entries, and the pass is never cut. If the condition
+does not hold, the lanes stay stalled and the cut rule ends the pass.
+
+For example, at 3.5e-3 with 32 lanes a bank's queue fills at about step 122
+of the first pass, with 192 lines and 6 steps left and left at about 1,650.
+The condition asks for 2 (176 + 192) + 6 + 12 = 754 cycles, so the pass is
+committed early and goes on at the pace of that bank's applier.
+
+Convergence
+-----------
+
+A cube converges when three consecutive completed passes have made no
+correction, every flip queue is empty and the appliers are idle. Three passes
+with no correction have covered all three axes without changing a syndrome,
+so no later pass can correct anything. From then on the remaining passes (up
+to P) count as completed, and a cut is not an overrun. Revision A still runs
+those passes, which correct nothing. Revision B stops and closes the lane and
+queue clock gates until the next window, and gives the same output.
+
+Result
+------
+
+The window's result is given with its last cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - value
+   * - passes
+     - completed passes, or P once the cube has converged
+   * - overrun
+     - 1 when fewer than P passes completed and the cube had not converged
+   * - converged
+     - 1 when the cube converged
+   * - recent
+     - 1 when any of the last three completed passes made a correction
+   * - corrections
+     - the corrections of the completed passes (the flips applied),
+       saturating at 65,535
+
+The cube leaves with exactly the flips of its completed passes. The reference
+model gives the output for any number of completed passes.
+
+Examples at 32 lanes (P = 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 12 10 16
+
+   * - case
+     - ``out_passes``
+     - overrun
+     - converged
+     - recent
+     - corrections
+   * - corrections 461, 52, 0, 0, 0: converged after 5 passes
+     - 12
+     - 0
+     - 1
+     - 0
+     - 513
+   * - ``PASS_LIMIT`` = 4, corrections 461, 52, 0, 0
+     - 4
+     - 0
+     - 0
+     - 1
+     - 513
+   * - badly damaged cube, pass 11 cut, corrections in pass 10
+     - 10
+     - 1
+     - 0
+     - 1
+     - sum of passes 1 to 10
+   * - first pass cut
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``PASS_LIMIT`` = 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+With ``PASS_LIMIT`` = 0 the cube passes through undecoded, without an
+overrun. The window still takes the copy of the cube's syndromes, so the next
+window finds the copy of its own cube.
+
+Reference model
+---------------
+
+The reference model (``model/fec3d_model.py``) follows these rules without
+timing. It encodes random cubes, adds errors at a given bit-error ratio, and
+decodes a cube for any number of completed passes, with the result fields
+above. Its command line writes cube files into a folder that the caller
+names, with one 128-bit port word as 32 hex digits a line in port order.
+
+.. code-block:: text
+
+   python3 model/fec3d_model.py generate --out DIR --cubes 4 --seed 1 --ber 2e-3
+   python3 model/fec3d_model.py decode --input DIR/cube_0000_in.hex --out DIR --completed 3
+
+``generate`` writes, for each cube, its input words (``_in.hex``), the error-free
+cube (``_clean.hex``), the decoded output (``_out.hex``) and a summary of the
+result (``.txt``), and with ``--all-passes`` the output after every number of
+completed passes. ``python3 -m pytest model/tests`` runs its own tests.
+
+Framing errors
+==============
+
+``in_valid`` must stay high for the 2,048 words of a cube, starting with
+``in_start``. A cycle with ``in_valid`` low inside a cube, or an ``in_start``
+before the cube is complete, is a framing error. The partial cube is dropped,
+counted in ``FRAMING`` and flagged in ``IRQ_STATUS``, and nothing of it
+reaches the output. An ``in_start`` that interrupts a cube begins a new cube
+at its word 0. After a gap, words without ``in_start`` are ignored until the
+next ``in_start``. Cubes may have any number of idle cycles between them, and
+``in_start`` with ``in_valid`` low has no effect.
+
+Clocks and resets
+=================
+
+``clk`` (709 ps) drives the core and ``pclk`` (10 ns) the APB registers and
+the pclk side of the crossings. The two are asynchronous. Configuration
+crosses from ``pclk`` to ``clk`` by a request and acknowledge handshake, and
+events and results cross back through Gray-coded counts and a held result
+word.
+
+The core tree has four clock gates behind a wrapper (ICG, SE on ``scan_en``):
+the lanes, the update network and flip queues, the z former, and the output
+stage. The wrapper ORs its domain's reset into the enable, because
+synchronous resets would otherwise never reach flops behind a closed gate.
+
+Both reset inputs are asserted asynchronously and synchronised in each
+domain. Inside, every reset is synchronous and active high, because ASAP7
+scan flops have no asynchronous reset. Each reset also reaches the far side of
+every crossing that touches its domain, through that side's own synchroniser,
+and the far side is kept cleared until the near side's reset value has passed
+through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - clears
+     - leaves
+   * - ``rst_n`` alone
+     - The whole core, with the cubes in flight (a cube being drained stops
+       with ``out_valid`` low), the counts on both sides of their crossings
+       and the last result. ``CORE_READY`` is 0 while it lasts.
+     - ``CTRL``, ``IRQ_STATUS`` and ``IRQ_ENABLE``. The core's copy of
+       ``PASS_LIMIT`` is sent again when the core leaves reset, and
+       ``CTRL_BUSY`` stays 1 until it has arrived.
+   * - ``presetn`` alone
+     - Every APB register, ``irq``, and both sides of every crossing with
+       the counts and the last result. ``pready`` is 0 while it lasts.
+     - The decoding of cubes. The reset value of ``PASS_LIMIT`` is sent to
+       the core after the reset and applies from the first window that
+       starts after it has arrived.
+   * - both
+     - Everything.
+     -
+
+A reset raises no event, so it never sets an ``IRQ_STATUS`` bit. No port
+accepts a transfer while the logic behind it is in reset. The input port
+ignores ``in_valid`` and ``in_start`` while the core is in reset, and the APB
+holds ``pready`` low while the APB domain is in reset.
+
+Each reset's minimum length covers its own domain's synchroniser, the reset
+pipeline and two more edges for the gated flops, and the synchroniser of the
+other clock that clears the far side of the crossings, which runs on the
+slower ``pclk`` for a core reset.
+
+**Minimum reset lengths (rst_n, presetn, both) and the edge after which each
+domain accepts transfers again: figures from the control design, to be
+entered here.**
+
+The fec3d interface document gives the outcome of a reset during each kind
+of crossing transfer (section Requests that meet).
+
+Test and scan
+=============
+
+The block has full scan with 32 chains. Chains 0 to 30 are on ``clk`` and
+chain 31 is on ``pclk``. No chain mixes clocks, and chains are stitched by
+location after the first placement. In shift mode both clocks run at 10 ns,
+``scan_en`` is high and opens every clock gate through its SE input, and
+``test_mode`` is high. In functional operation both are held low. The scan
+ports are on the south edge.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle, long side east-west, at 56% starting
+utilisation counting macros and synthesised cells. The macros take
+28,524 um^2 (eight of 33.25 x 84 um, two of 16.72 x 84 um and twelve of
+8.36 x 33.6 um). With about 17,000 um^2 of cells, flip queues included, the
+core is (28,524 + 17,000) / 0.56 = 81,300 um^2, or about 360 x 225 um. The
+cell area is an estimate until the first synthesis fixes it.
+
+Data flows from west to east.
+
+- The west strip holds the input stage and the two arriving-syndrome macros,
+  with their pins facing the input logic.
+- The cube field runs from about x = 45 um to 235 um in four columns, one per
+  bank index, 47.5 um apart. Buffer 0 lies along the north edge and buffer 1
+  along the south edge. Each 256x256 macro has its signal pins on its west
+  edge (M4), so each faces a 14 um channel that holds its bank-port logic and
+  flip read-modify-write.
+- The band between the two macro rows, 225 - 2 x 84 = 57 um less the macro
+  halos, holds the z former and the flip appliers around the thermal
+  keep-out.
+- The decode field, east of the cube field, holds the twelve decode-syndrome
+  macros in three axis groups, with the lanes and the update network between
+  them and each read-modify-write pipe beside its macro. The flip queues do
+  not fit into the band and sit between the cube field and the decode field.
+- The east strip holds the output stage. The APB registers sit near the north
+  edge.
+
+The chip's thermal sensor takes a 24 x 24 um placement keep-out with an M1 to
+M4 blockage, centred at 35% of the width from the west edge and at mid-height,
+which is about (126, 113) um. It falls into the band between the macro rows,
+inside the second bank column.
+
+Pins are placed by edge: the input port on the west edge (130 pins over
+225 um), the output port on the east edge (135 pins), the APB port, ``irq``,
+``pclk`` and ``presetn`` on the north edge, and ``clk``, ``rst_n`` and the scan
+ports at the centre of the south edge.
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh above the lower
+straps and rails. The static drop is at most 3% on each rail with 6 mW per
+256x256, 3 mW per 256x128 and 2 mW per 128x64. SLVT cells are at most 35% of
+the cells. Every register-to-register path that crosses more than about
+100 um of the field has a register at each end, and every macro output is
+registered beside its macro, except the two read-modify-write loops.
+
+The two loops run from a macro's read data to its own write port in one
+cycle: the syndrome update (read data, XOR, forwarding multiplexer, write
+data) and the flip on a cube bank (read data, XOR with a one-hot mask, write
+multiplexer). With the read time of 240 ps including the 10% derate and 55 ps
+of setup, each has about 390 ps for its logic and wires. That figure rests on
+the typical-only SRAM views and is an estimate. Its logic therefore sits in
+the channel at the macro's pins.
+
+Estimates
+=========
+
+The three SRAM types have typical views only. Their timing carries a 10%
+derate, and every figure that rests on them is an estimate. That covers the
+macro read and setup times above, the read-modify-write budgets, and every
+slack or path delay that ends at or starts from a macro pin. Cell counts and
+cell area before the first synthesis are estimates too.
+
+Revision B
+==========
+
+Revision B is revision A with two ECOs. Each is a script on the routed
+database of revision A, with the RTL change as a patch, proved equivalent to
+the patched RTL. Each ECO adds at most 150 cells and moves or resizes at most
+1% of the instances, and new flops go onto existing clock leaves and scan
+chains. Revision B reads 0x0B in the revision field of ``ID``.
+
+Idle stop. Once a cube has converged, revision B stops the passes and closes
+the lane and queue clock gates until the next window. The skipped passes count
+as completed, so the output, the sideband, the interrupt and every register
+but ``ID`` and ``UNCONVERGED`` are the same as in revision A. The convergence signals (the three-pass
+correction history and queues empty) already exist in revision A, so the ECO
+adds only the stop and the gate enables.
+
+Unconverged count. Revision B counts, in ``UNCONVERGED``, the cubes whose last
+three completed passes made a correction (``RECENT`` set), saturating at 255.
+While the count is not zero it masks the block's interrupt: ``irq`` stays low.
+The ``IRQ_STATUS`` bits still set as in revision A, and they raise ``irq``
+again once the count is cleared if they are still set and enabled. Any write
+to ``UNCONVERGED`` clears the count, and a count that arrives in the cycle of
+that write leaves it at 1. A cube's count is taken no later than its own
+``CUBE_DONE`` bit, so a cube with ``RECENT`` set never raises ``irq``, not
+even for a cycle.
+Like the other counts, either reset clears it.
+
+For example, with ``CUBE_DONE`` enabled, a cube with corrections in its last
+three passes sets ``CUBE_DONE`` and makes the count 1, and ``irq`` stays low.
+Software reads ``UNCONVERGED`` (1), writes it to clear the count, and ``irq``
+rises one ``pclk`` cycle later because ``CUBE_DONE`` is still set.
