@@ -1,0 +1,36 @@
+// Arriving-syndrome store: one fakeram_256x128 with its port mux and read register
+module arrival_store (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         write,
+  input  logic [7:0]   write_address,
+  input  logic [127:0] write_data,
+  input  logic         read,
+  input  logic [7:0]   read_address,
+  output logic [127:0] read_data
+);
+
+  logic         enable;
+  logic [7:0]   address;
+  logic [127:0] macro_data;
+
+  assign enable = write | read;
+  assign address = write ? write_address : read_address;
+
+  fakeram_256x128 u_macro (
+    .rd_out(macro_data),
+    .addr_in(address),
+    .we_in(write),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(enable)
+  );
+
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+  // one access per cycle
+  single_access: assert property (@(posedge clk) disable iff (reset) !(write && read));
+
+endmodule
