@@ -30,16 +30,36 @@ package fec3d_pkg;
     return value;
   endfunction
 
+  // Field tables, built at elaboration. The column table gives alpha^j for
+  // j = 0..62 and 0 for the parity bit at 63; the log table gives the
+  // position of a single error, with a zero syndrome mapped to 63.
+  function automatic logic [63:0][5:0] gf_column_table();
+    logic [63:0][5:0] table_value;
+    table_value = '0;
+    for (int unsigned j = 0; j < 63; j++) begin
+      table_value[j] = gf_alpha_pow(j);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [63:0][5:0] gf_log_table();
+    logic [63:0][5:0] table_value;
+    logic [5:0] element;
+    table_value = '0;
+    table_value[0] = 6'd63;
+    for (int unsigned j = 0; j < 63; j++) begin
+      element = gf_alpha_pow(j);
+      table_value[element] = 6'(j);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [63:0][5:0] GF_COLUMN = gf_column_table();
+  localparam logic [63:0][5:0] GF_LOG = gf_log_table();
+
   // syndrome byte: [5:0] BCH syndrome, [6] overall parity, [7] spare (0)
   function automatic logic [7:0] bch_column(input logic [5:0] position);
-    logic [7:0] column;
-    column = 8'b0100_0000;
-    for (int unsigned j = 0; j < 63; j++) begin
-      if (position == 6'(j)) begin
-        column[5:0] = gf_alpha_pow(j);
-      end
-    end
-    return column;
+    return {2'b01, GF_COLUMN[position]};
   endfunction
 
   // classify one syndrome: {correctable, position}
@@ -47,12 +67,7 @@ package fec3d_pkg;
     logic [6:0] result;
     result = 7'b0;
     if (syndrome[6]) begin
-      result = {1'b1, 6'd63};
-      for (int unsigned j = 0; j < 63; j++) begin
-        if (syndrome[5:0] == gf_alpha_pow(j)) begin
-          result = {1'b1, 6'(j)};
-        end
-      end
+      result = {1'b1, GF_LOG[syndrome[5:0]]};
     end
     return result;
   endfunction
@@ -87,6 +102,53 @@ package fec3d_pkg;
 
   function automatic logic [7:0] cube_bit(input logic [5:0] x, input logic [5:0] y);
     return {y[1:0], x};
+  endfunction
+
+  // Crossing lines of a correction at position p of line (outer, inner)
+  // in the pass axis. The first crossing takes the column of the inner
+  // coordinate and the second that of the outer coordinate.
+  function automatic logic [11:0] crossing_first_line(
+    input logic [1:0] axis,
+    input logic [5:0] outer,
+    input logic [5:0] position
+  );
+    logic [11:0] line;
+    line = {outer, position};
+    if (axis == AXIS_Z) begin
+      line = {position, outer};
+    end
+    return line;
+  endfunction
+
+  function automatic logic [11:0] crossing_second_line(
+    input logic [1:0] axis,
+    input logic [5:0] inner,
+    input logic [5:0] position
+  );
+    logic [11:0] line;
+    line = {position, inner};
+    if (axis == AXIS_X) begin
+      line = {inner, position};
+    end
+    return line;
+  endfunction
+
+  // corrected bit as {x, y, z}
+  function automatic logic [17:0] corrected_bit(
+    input logic [1:0] axis,
+    input logic [5:0] outer,
+    input logic [5:0] inner,
+    input logic [5:0] position
+  );
+    logic [17:0] point;
+    point = {position, inner, outer};
+    if (axis == AXIS_Y) begin
+      point = {inner, position, outer};
+    end
+    if (axis == AXIS_Z) begin
+      point = {inner, outer, position};
+    end
+    return point;
   endfunction
 
 endpackage

@@ -1,0 +1,156 @@
+// Output buffer of one lane. The head correction sits expanded in request
+// registers beside the lane until its first crossing update, second
+// crossing update and flip have each been granted; the corrections behind
+// it wait as step and position. The buffer flags itself nearly full early
+// enough to absorb every line still in flight when the sequencer stalls.
+module lane_buffer
+  import fec3d_pkg::*;
+#(
+  parameter int LANES = 32,
+  parameter int LANE = 0,
+  parameter int STEP_W = 7,
+  parameter int STORAGE = 8,
+  // reads that still arrive after the occupancy that first raises the stall
+  parameter int IN_FLIGHT = 5
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic flush,
+  input  logic [1:0] pass_axis,
+  input  logic drop_crossing,
+  input  logic push_valid,
+  input  logic [STEP_W-1:0] push_step,
+  input  logic [5:0] push_position,
+  input  logic [2:0] grant,
+  output logic [2:0] request_valid,
+  output logic [11:0] first_line,
+  output logic [5:0] first_coordinate,
+  output logic [11:0] second_line,
+  output logic [5:0] second_coordinate,
+  output logic [1:0] flip_bank,
+  output logic [7:0] flip_address,
+  output logic [7:0] flip_bit,
+  output logic nearly_full,
+  output logic busy
+);
+
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int POINTER_W = $clog2(STORAGE);
+  localparam int RECORD_W = STEP_W + 6;
+  localparam int FULL_LEVEL = STORAGE + 1 - IN_FLIGHT;
+  localparam logic [LANE_BITS-1:0] LANE_INDEX = LANE_BITS'(LANE);
+
+  logic [RECORD_W-1:0] storage [STORAGE];
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W:0] stored;
+  logic [POINTER_W:0] stored_next;
+  logic head_valid;
+  logic head_valid_next;
+  logic [2:0] head_pending;
+  logic [2:0] pending_after;
+  logic retire;
+  logic head_free;
+  logic load_from_storage;
+  logic load_from_push;
+  logic load_head;
+  logic store_push;
+  logic [RECORD_W-1:0] load_entry;
+  logic [11:0] line;
+  logic [5:0] outer;
+  logic [5:0] inner;
+  logic [5:0] position;
+  logic [17:0] point;
+
+  // head bookkeeping
+  assign pending_after = head_pending & ~grant;
+  assign retire = head_valid && pending_after == 3'b000;
+  assign head_free = !head_valid || retire;
+  assign load_from_storage = head_free && stored != '0;
+  assign load_from_push = head_free && stored == '0 && push_valid;
+  assign load_head = load_from_storage || load_from_push;
+  assign store_push = push_valid && !load_from_push;
+
+  // expand the entry that moves into the head
+  assign load_entry = load_from_storage ? storage[read_pointer] : {push_step, push_position};
+  assign line = {load_entry[RECORD_W-1:6], LANE_INDEX};
+  assign outer = line[11:6];
+  assign inner = line[5:0];
+  assign position = load_entry[5:0];
+  assign point = corrected_bit(pass_axis, outer, inner, position);
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      first_line <= crossing_first_line(pass_axis, outer, position);
+      first_coordinate <= inner;
+      second_line <= crossing_second_line(pass_axis, inner, position);
+      second_coordinate <= outer;
+      flip_bank <= cube_bank(point[11:6], point[5:0]);
+      flip_address <= cube_address(point[11:6], point[5:0]);
+      flip_bit <= cube_bit(point[17:12], point[11:6]);
+    end
+  end
+
+  // head state
+  assign head_valid_next = load_head || (head_valid && !retire);
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      head_valid <= 1'b0;
+      head_pending <= 3'b000;
+    end else begin
+      head_valid <= head_valid_next;
+      if (load_head) begin
+        head_pending <= {1'b1, !drop_crossing, !drop_crossing};
+      end else begin
+        head_pending <= pending_after;
+      end
+    end
+  end
+
+  assign request_valid = head_valid ? head_pending : 3'b000;
+
+  // storage behind the head
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      storage[write_pointer] <= {push_step, push_position};
+    end
+  end
+
+  assign stored_next = stored + (POINTER_W+1)'(store_push) - (POINTER_W+1)'(load_from_storage);
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else begin
+      stored <= stored_next;
+      if (store_push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (load_from_storage) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // stall request, registered from the next occupancy
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      nearly_full <= 1'b0;
+    end else begin
+      nearly_full <= (32'(stored_next) + 32'(head_valid_next)) >= FULL_LEVEL;
+    end
+  end
+
+  // room for every line in flight
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(store_push && 32'(stored) == STORAGE));
+    end
+  end
+
+  assign busy = head_valid || stored != '0;
+
+endmodule
