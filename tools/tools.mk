@@ -1,0 +1,22 @@
+# Synthesis and layout tools, included by the Makefile
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+PICTURE_TOOL := openroad
+
+SYNTH_EFFORT ?= medium
+
+# Threads are pinned to FLOW_CPUS, which must hold FLOW_THREADS cores.
+PIN := taskset -c $(FLOW_CPUS)
+
+# run_synth LOG
+run_synth = $(PIN) $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# run_layout SCRIPT LOG
+run_layout = $(PIN) $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
+
+# run_picture SCRIPT LOG
+run_picture = QT_QPA_PLATFORM=offscreen $(PIN) $(PICTURE_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
+
+# version lines for the build record
+tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(PICTURE_TOOL) -version; } 2>&1
