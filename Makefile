@@ -1,0 +1,114 @@
+# fec3d implementation flow: synthesis, floorplan, power grid, placement
+#
+#   make synth | floorplan | pdn | place | report | picture | early | clock
+#
+# Each stage keeps a database and a DEF under build/fec3d/STAGE/ and a stamp that
+# holds the hash of its inputs. A stage runs again only when that hash changes,
+# so an edit restarts the flow at the first stage that reads the edited file.
+
+DESIGN := fec3d
+
+FLOW_THREADS ?= 8
+FLOW_CPUS ?= 0-7
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/$(DESIGN)
+
+include tools/tools.mk
+
+# sources
+RTL_FILES ?= rtl/fec3d_pkg.sv $(filter-out rtl/fec3d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/fec3d_func.sdc
+SDC_SHIFT := constraints/fec3d_shift.sdc
+
+# slow corner, three thresholds
+LIB := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_TAGS), \
+  $(LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB)/$(m).lib)
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach t,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+
+# Flops other than DFFHQN have no rising-edge scan twin; scan cells and clock
+# gates enter only through the scan swap and the RTL's wrappers.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+export DESIGN FLOW_THREADS PLATFORM_DIR RTL_FILES SDC_FUNC SDC_SHIFT SLOW_LIBS MACRO_LIBS
+export MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS SYNTH_EFFORT
+export SYNTH_DIR := $(BUILD)/synth
+export FLOW_BUILD := $(BUILD)
+export RUNS_DIR := runs
+
+FLOW_LIBRARY := flow/setup.tcl flow/lib.tcl
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC)
+PDN_INPUTS := $(FLOW_LIBRARY) flow/pdn.tcl
+PLACE_INPUTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl $(SDC_FUNC)
+REPORT_INPUTS := $(FLOW_LIBRARY) flow/report.tcl $(SDC_FUNC)
+PICTURE_INPUTS := flow/picture.tcl
+CLOCK_INPUTS := $(FLOW_LIBRARY) flow/clock.tcl $(SDC_FUNC)
+
+.PHONY: all synth floorplan pdn place report picture early clock clean FORCE
+all: report picture
+
+synth: $(BUILD)/synth.stamp
+floorplan: $(BUILD)/floorplan.stamp
+pdn: $(BUILD)/pdn.stamp
+place: $(BUILD)/place.stamp
+report: $(BUILD)/report.stamp
+picture: $(BUILD)/picture.stamp
+clock: $(BUILD)/clock.stamp
+
+# The DEF for the early constraint check
+early: place
+	@echo $(BUILD)/place/placed.def
+
+# stage NAME, INPUT FILES, OUTPUT FILE, COMMAND
+# The hash covers the input files, the stage variables and the stamp of the
+# stage before, which itself holds a hash.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$( { printf '%s\n' "$(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(BUILD)/$(1).stamp ] && [ -f $(3) ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD)/$(1).stamp; \
+	  echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"; \
+	  start=$$(date +%s); \
+	  $(4) || { echo "$(1): failed, see $(BUILD)/$(1)/$(1).log"; tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(BUILD)/$(1).stamp; \
+	fi
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD)/synth/$(DESIGN).v,$(call run_synth,$(BUILD)/synth/synth.log))
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS) $<,$(BUILD)/floorplan/floorplan.odb,$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log))
+
+$(BUILD)/pdn.stamp: $(BUILD)/floorplan.stamp FORCE
+	$(call stage,pdn,$(PDN_INPUTS) $<,$(BUILD)/pdn/pdn.odb,$(call run_layout,flow/pdn.tcl,$(BUILD)/pdn/pdn.log))
+
+$(BUILD)/place.stamp: $(BUILD)/pdn.stamp FORCE
+	$(call stage,place,$(PLACE_INPUTS) $<,$(BUILD)/place/placed.def,$(call run_layout,flow/place.tcl,$(BUILD)/place/place.log))
+
+$(BUILD)/report.stamp: $(BUILD)/place.stamp FORCE
+	$(call stage,report,$(REPORT_INPUTS) $<,$(BUILD)/report/timing.txt,$(call run_layout,flow/report.tcl,$(BUILD)/report/report.log))
+
+$(BUILD)/picture.stamp: $(BUILD)/place.stamp FORCE
+	$(call stage,picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_placed.png,$(call run_picture,flow/picture.tcl,$(BUILD)/picture/picture.log))
+
+$(BUILD)/clock.stamp: $(BUILD)/place.stamp FORCE
+	$(call stage,clock,$(CLOCK_INPUTS) $<,$(BUILD)/clock/clock.odb,$(call run_layout,flow/clock.tcl,$(BUILD)/clock/clock.log))
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+"""Hold a placed fec3d DEF to the floorplan and scan targets of the specification.
+
+Checks the outline's aspect ratio, the starting utilisation, the thermal
+keep-out, pin sides, macro orientation, the scan chains and the routing layers.
+Exits 1 on any miss, and also when something it needs cannot be read.
+"""
+
+import argparse
+import gzip
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ASPECT = 1.6
+START_UTILISATION = 0.56
+KEEPOUT_UM = 24.0
+KEEPOUT_X_SHARE = 0.35
+BLOCKED_LAYERS = {"M1", "M2", "M3", "M4"}
+TOP_SIGNAL_LAYER = 7
+CHAINS = 32
+PCLK_CHAIN = 31
+MACROS = {"fakeram7_256x256": 8, "fakeram_256x128": 2, "fakeregfile_128x64": 12}
+PIN_SIDES = [
+    (r"in_", "W"),
+    (r"out_", "E"),
+    (r"p(addr|sel|enable|write|wdata|strb|prot|rdata|ready|slverr)", "N"),
+    (r"irq$", "N"),
+    (r"pclk$|presetn$", "N"),
+    (r"clk$|rst_n$", "S"),
+    (r"scan_|test_mode$", "S"),
+]
+
+
+class Failures:
+    def __init__(self):
+        self.lines = []
+
+    def check(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.lines.append(text)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            classes = re.search(r"CLASS\s+(\w+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), classes.group(1) if classes else "")
+    return sizes
+
+
+def sections(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return match.group(1) if match else None
+
+
+def read_def(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        raise ValueError("no UNITS in the DEF")
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        raise ValueError("no DIEAREA in the DEF")
+    design["die"] = [int(value) / scale for value in die.groups()]
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
+    if not rows:
+        raise ValueError("no ROW in the DEF")
+    xs = [int(row[0]) for row in rows]
+    ys = [int(row[1]) for row in rows]
+    ends = [int(row[0]) + int(row[2]) * int(row[4]) for row in rows]
+    distinct = sorted(set(ys))
+    row_height = min(b - a for a, b in zip(distinct, distinct[1:])) if len(distinct) > 1 else 0
+    design["core"] = [min(xs) / scale, min(ys) / scale, max(ends) / scale, (max(ys) + row_height) / scale]
+    components = sections(text, "COMPONENTS")
+    if components is None:
+        raise ValueError("no COMPONENTS in the DEF")
+    design["components"] = {}
+    for entry in components.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+        design["components"][match.group(1)] = {
+            "master": match.group(2),
+            "placed": bool(place),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    pins = sections(text, "PINS") or ""
+    design["pins"] = {}
+    for entry in pins.split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match and "+ SPECIAL" not in entry and "USE POWER" not in entry and "USE GROUND" not in entry:
+            design["pins"][match.group(1)] = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
+    blockages = sections(text, "BLOCKAGES") or ""
+    design["placement_blockages"] = []
+    design["routing_blockages"] = defaultdict(list)
+    for entry in blockages.split(";"):
+        rects = [[int(value) / scale for value in rect] for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
+        layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+        if layer:
+            design["routing_blockages"][layer.group(1)].extend(rects)
+        elif re.search(r"-\s+PLACEMENT", entry) and "+ SOFT" not in entry and "+ PARTIAL" not in entry:
+            design["placement_blockages"].extend(rects)
+    nets = sections(text, "NETS") or ""
+    design["nets"] = {}
+    design["signal_layers"] = set()
+    for entry in nets.split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        design["signal_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+    return design
+
+
+def side_of(point, die, tolerance=1.0):
+    x, y = point
+    if abs(x - die[0]) < tolerance:
+        return "W"
+    if abs(x - die[2]) < tolerance:
+        return "E"
+    if abs(y - die[1]) < tolerance:
+        return "S"
+    if abs(y - die[3]) < tolerance:
+        return "N"
+    return "?"
+
+
+def check_outline(design, failures):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    failures.check(abs(width / height - ASPECT) < 0.02, f"outline {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT}, long side east-west)")
+    return width, height
+
+
+def check_utilisation(design, sizes, synth_area, failures):
+    core = design["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = 0.0
+    for component in design["components"].values():
+        size = sizes.get(component["master"])
+        if size and size[2] == "BLOCK":
+            macro_area += size[0] * size[1]
+    if synth_area is None:
+        failures.check(False, "starting utilisation: no synthesised cell area given (--synth-area)")
+        return
+    start = (macro_area + synth_area) / core_area
+    failures.check(abs(start - START_UTILISATION) < 0.01, f"starting utilisation {100 * start:.1f}% (macros {macro_area:.0f} um2 + synthesised cells {synth_area:.0f} um2 over core {core_area:.0f} um2; target {100 * START_UTILISATION:.0f}%)")
+
+
+def check_keepout(design, failures):
+    die = design["die"]
+    width = die[2] - die[0]
+    centre = (die[0] + KEEPOUT_X_SHARE * width, (die[1] + die[3]) / 2)
+    want = [centre[0] - KEEPOUT_UM / 2, centre[1] - KEEPOUT_UM / 2, centre[0] + KEEPOUT_UM / 2, centre[1] + KEEPOUT_UM / 2]
+
+    def matches(rect):
+        return all(abs(a - b) < 0.5 for a, b in zip(rect, want))
+
+    failures.check(any(matches(rect) for rect in design["placement_blockages"]), f"placement keep-out 24 x 24 um centred at ({centre[0]:.1f}, {centre[1]:.1f}) um")
+    for layer in sorted(BLOCKED_LAYERS):
+        failures.check(any(matches(rect) for rect in design["routing_blockages"].get(layer, [])), f"routing blockage on {layer} over the keep-out")
+    inside = []
+    for name, component in design["components"].items():
+        if component["placed"] and want[0] < component["x"] < want[2] and want[1] < component["y"] < want[3]:
+            inside.append(name)
+    failures.check(not inside, f"no cell placed inside the keep-out ({len(inside)} found{': ' + ', '.join(inside[:5]) if inside else ''})")
+
+
+def check_pins(design, failures):
+    die = design["die"]
+    wrong = []
+    unplaced = []
+    for name, point in design["pins"].items():
+        base = name.split("[")[0]
+        wanted = next((side for pattern, side in PIN_SIDES if re.match(pattern, base)), None)
+        if wanted is None:
+            continue
+        if point is None:
+            unplaced.append(name)
+            continue
+        side = side_of(point, die)
+        if side != wanted:
+            wrong.append(f"{name} on {side} (wants {wanted})")
+    failures.check(len(design["pins"]) > 300, f"{len(design['pins'])} signal pins read")
+    failures.check(not unplaced, f"every signal pin placed ({len(unplaced)} unplaced)")
+    failures.check(not wrong, f"pins on their edges ({len(wrong)} wrong{': ' + '; '.join(wrong[:5]) if wrong else ''})")
+
+
+def check_macros(design, failures):
+    counts = defaultdict(int)
+    for name, component in design["components"].items():
+        if component["master"] in MACROS:
+            counts[component["master"]] += 1
+            # pins are on the west edge: only N and FS keep them there
+            failures.check(component["orient"] in ("N", "FS"), f"macro {name} orientation {component['orient']} keeps its pins on the west edge")
+    for master, count in MACROS.items():
+        failures.check(counts[master] == count, f"{count} x {master} ({counts[master]} found)")
+
+
+def check_layers(design, failures):
+    high = sorted(layer for layer in design["signal_layers"] if int(layer[1:]) > TOP_SIGNAL_LAYER)
+    failures.check(not high, f"signal wires only on M1..M{TOP_SIGNAL_LAYER} ({', '.join(high) or 'none above'})")
+
+
+def check_chains(design, failures):
+    # pin -> net, and net -> loads
+    driven_by = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            master = design["components"].get(component, {}).get("master", "")
+            if pin in ("QN", "Q", "Y", "GCLK") or (pin.startswith("QN")):
+                driven_by[net] = (component, pin)
+            else:
+                loads[net].append((component, pin))
+    net_of_pin = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            net_of_pin[(component, pin)] = net
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    failures.check(len(scan_flops) > 0, f"{len(scan_flops)} scan flops")
+
+    def clock_root(flop):
+        net = net_of_pin.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            connections = design["nets"].get(net, [])
+            if any(component == "PIN" for component, _ in connections):
+                ports = [pin for component, pin in connections if component == "PIN"]
+                return ports[0]
+            driver = driven_by.get(net)
+            if driver is None:
+                return None
+            master = design["components"][driver[0]]["master"]
+            if master.startswith("ICG"):
+                net = net_of_pin.get((driver[0], "CLK"))
+            else:
+                net = net_of_pin.get((driver[0], "A"))
+        return None
+
+    seen = set()
+    for chain in range(CHAINS):
+        net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        roots = set()
+        ended = False
+        for _ in range(len(scan_flops) + 1):
+            if net is None:
+                break
+            connections = design["nets"].get(net, [])
+            if ("PIN", f"scan_out[{chain}]") in connections:
+                ended = True
+                break
+            step = [(component, pin) for component, pin in connections if component in scan_flops and pin == "SI"]
+            buffered = [(component, pin) for component, pin in connections if component != "PIN" and pin == "A" and design["components"][component]["master"].startswith(("BUF", "HB"))]
+            if step:
+                flop = step[0][0]
+                if flop in seen:
+                    break
+                seen.add(flop)
+                length += 1
+                roots.add(clock_root(flop))
+                net = net_of_pin.get((flop, "QN"))
+            elif buffered:
+                net = net_of_pin.get((buffered[0][0], "Y"))
+            else:
+                break
+        want = "pclk" if chain == PCLK_CHAIN else "clk"
+        failures.check(ended and length > 0, f"chain {chain}: {length} flops from scan_in[{chain}] to scan_out[{chain}]")
+        failures.check(roots == {want}, f"chain {chain}: every flop on {want} (found {sorted(str(root) for root in roots)})")
+    failures.check(len(seen) == len(scan_flops), f"every scan flop on a chain ({len(seen)} of {len(scan_flops)})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--synth-area", type=float)
+    parser.add_argument("--skip-chains", action="store_true", help="for a DEF from before scan stitching")
+    args = parser.parse_args()
+    failures = Failures()
+    try:
+        sizes = read_lef_sizes(args.lef)
+        design = read_def(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"FAIL  cannot read the layout: {error}")
+        return 1
+    check_outline(design, failures)
+    check_utilisation(design, sizes, args.synth_area, failures)
+    check_keepout(design, failures)
+    check_pins(design, failures)
+    check_macros(design, failures)
+    check_layers(design, failures)
+    if args.skip_chains:
+        failures.check(False, "scan chains not checked (--skip-chains)")
+    else:
+        check_chains(design, failures)
+    print(f"{len(failures.lines)} failed")
+    return 1 if failures.lines else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
