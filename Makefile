@@ -56,7 +56,7 @@ REPORT_INPUTS := $(FLOW_LIBRARY) flow/report.tcl $(SDC_FUNC)
 PICTURE_INPUTS := flow/picture.tcl
 CLOCK_INPUTS := $(FLOW_LIBRARY) flow/clock.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn place report picture early clock clean FORCE
+.PHONY: all synth floorplan pdn place report picture early clock clean check-floorplan ci FORCE
 all: report picture
 
 synth: $(BUILD)/synth.stamp
@@ -109,6 +109,19 @@ $(BUILD)/picture.stamp: $(BUILD)/place.stamp FORCE
 
 $(BUILD)/clock.stamp: $(BUILD)/place.stamp FORCE
 	$(call stage,clock,$(CLOCK_INPUTS) $<,$(BUILD)/clock/clock.odb,$(call run_layout,flow/clock.tcl,$(BUILD)/clock/clock.log))
+
+# floorplan and scan targets on the placed design
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --outline $(BUILD)/floorplan/outline.txt --settings flow/setup.tcl
+
+# the checks of every landing
+ci:
+	python3 -m pytest -q model/tests
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) all
+	$(MAKE) check-floorplan
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
 
 clean:
 	rm -rf $(BUILD)

@@ -290,17 +290,37 @@ def check_chains(design, failures):
     failures.check(len(seen) == len(scan_flops), f"every scan flop on a chain ({len(seen)} of {len(scan_flops)})")
 
 
+def check_settings(path, failures):
+    text = Path(path).read_text()
+    layers = re.search(r"^set\s+signal_layers\s+M(\d+)-M(\d+)", text, re.M)
+    failures.check(bool(layers) and int(layers.group(2)) <= TOP_SIGNAL_LAYER, f"flow settings route signals up to M{layers.group(2) if layers else '?'} (at most M{TOP_SIGNAL_LAYER})")
+    clocks = re.search(r"^set\s+chain_clocks\s+(.*)$", text, re.M)
+    wanted = "[concat [lrepeat 31 clk] pclk]"
+    failures.check(bool(clocks) and clocks.group(1).strip() == wanted, f"flow settings put chains 0..30 on clk and 31 on pclk ({clocks.group(1).strip() if clocks else 'not set'})")
+
+
+def read_synth_area(path):
+    match = re.search(r"^synthesised cell area\s+([\d.]+)", Path(path).read_text(), re.M)
+    if not match:
+        raise ValueError(f"no synthesised cell area in {path}")
+    return float(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--synth-area", type=float)
+    parser.add_argument("--outline", help="the floorplan's outline report, for the synthesised cell area")
+    parser.add_argument("--settings", help="the flow's layout settings")
     parser.add_argument("--skip-chains", action="store_true", help="for a DEF from before scan stitching")
     args = parser.parse_args()
     failures = Failures()
     try:
         sizes = read_lef_sizes(args.lef)
         design = read_def(args.def_file)
+        if args.outline:
+            args.synth_area = read_synth_area(args.outline)
     except (OSError, ValueError) as error:
         print(f"FAIL  cannot read the layout: {error}")
         return 1
@@ -310,6 +330,10 @@ def main():
     check_pins(design, failures)
     check_macros(design, failures)
     check_layers(design, failures)
+    if args.settings:
+        check_settings(args.settings, failures)
+    else:
+        failures.check(False, "flow settings not checked (--settings)")
     if args.skip_chains:
         failures.check(False, "scan chains not checked (--skip-chains)")
     else:
