@@ -16,6 +16,7 @@
     "rtl/fec3d.sv",
     "rtl/flip_applier.sv",
     "rtl/flip_queue.sv",
+    "rtl/gated_register.sv",
     "rtl/gray_count_crossing.sv",
     "rtl/input_stage.sv",
     "rtl/lane_buffer.sv",

@@ -190,6 +190,7 @@ module decoder_core
     ) u_store (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .flush(flush),
       .read_enable(read_axis[axis]),
       .read_valid(step_valid),
@@ -248,6 +249,7 @@ module decoder_core
   ) u_network (
     .clk(network_clk),
     .reset(reset),
+    .scan_en(scan_en),
     .flush(flush),
     .pass_axis(pass_axis),
     .drop_crossing(drop_crossing),

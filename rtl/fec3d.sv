@@ -4,7 +4,7 @@
 // domains, so that either one alone also clears the far side of every
 // crossing between pclk and clk.
 module fec3d #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic         in_valid,
   input  logic         in_start,

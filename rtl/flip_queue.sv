@@ -1,12 +1,14 @@
 // Flip queue of one cube bank. Flips enter at the tail uncommitted; a
 // commit moves the commit pointer to the tail, and a drop moves the tail
 // back to it. Only committed flips leave, through the output register at
-// the head, to the bank's flip applier.
+// the head, to the bank's flip applier. Each entry loads on its own gated
+// clock, which costs far fewer cells than a hold multiplexer per bit.
 module flip_queue
   import fec3d_pkg::*;
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic drop,
   input  logic commit,
   input  logic commit_through,
@@ -100,11 +102,18 @@ module flip_queue
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[tail] <= push_flip;
-    end
+  // storage, one gated entry per slot
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    gated_register #(
+      .WIDTH(16)
+    ) u_entry (
+      .clk(clk),
+      .reset(reset),
+      .scan_en(scan_en),
+      .load(push && tail == 8'(slot)),
+      .data_in(push_flip),
+      .data_out(storage[slot])
+    );
   end
 
   // the arbiter grants only into space

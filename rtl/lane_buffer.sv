@@ -15,6 +15,7 @@ module lane_buffer
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic flush,
   input  logic [1:0] pass_axis,
   input  logic drop_crossing,
@@ -37,6 +38,7 @@ module lane_buffer
   localparam int LANE_BITS = $clog2(LANES);
   localparam int POINTER_W = $clog2(STORAGE);
   localparam int RECORD_W = STEP_W + 6;
+  localparam int HEAD_W = 2 * (12 + 6) + 2 + 8 + 8;
   localparam int FULL_LEVEL = STORAGE + 1 - IN_FLIGHT;
   localparam logic [LANE_BITS-1:0] LANE_INDEX = LANE_BITS'(LANE);
 
@@ -61,6 +63,8 @@ module lane_buffer
   logic [5:0] inner;
   logic [5:0] position;
   logic [17:0] point;
+  logic [HEAD_W-1:0] head_next;
+  logic [HEAD_W-1:0] head_requests;
 
   // head bookkeeping
   assign pending_after = head_pending & ~grant;
@@ -78,18 +82,30 @@ module lane_buffer
   assign inner = line[5:0];
   assign position = load_entry[5:0];
   assign point = corrected_bit(pass_axis, outer, inner, position);
+  assign head_next = {
+    crossing_first_line(pass_axis, outer, position),
+    inner,
+    crossing_second_line(pass_axis, inner, position),
+    outer,
+    cube_bank(point[11:6], point[5:0]),
+    cube_address(point[11:6], point[5:0]),
+    cube_bit(point[17:12], point[11:6])
+  };
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      first_line <= crossing_first_line(pass_axis, outer, position);
-      first_coordinate <= inner;
-      second_line <= crossing_second_line(pass_axis, inner, position);
-      second_coordinate <= outer;
-      flip_bank <= cube_bank(point[11:6], point[5:0]);
-      flip_address <= cube_address(point[11:6], point[5:0]);
-      flip_bit <= cube_bit(point[17:12], point[11:6]);
-    end
-  end
+  // head request registers
+  gated_register #(
+    .WIDTH(HEAD_W)
+  ) u_head (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(load_head),
+    .data_in(head_next),
+    .data_out(head_requests)
+  );
+
+  assign {first_line, first_coordinate, second_line, second_coordinate,
+          flip_bank, flip_address, flip_bit} = head_requests;
 
   // head state
   assign head_valid_next = load_head || (head_valid && !retire);
@@ -110,11 +126,18 @@ module lane_buffer
 
   assign request_valid = head_valid ? head_pending : 3'b000;
 
-  // storage behind the head
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      storage[write_pointer] <= {push_step, push_position};
-    end
+  // storage behind the head, one gated entry per slot
+  for (genvar slot = 0; slot < STORAGE; slot++) begin : g_slot
+    gated_register #(
+      .WIDTH(RECORD_W)
+    ) u_entry (
+      .clk(clk),
+      .reset(reset),
+      .scan_en(scan_en),
+      .load(store_push && write_pointer == POINTER_W'(slot)),
+      .data_in({push_step, push_position}),
+      .data_out(storage[slot])
+    );
   end
 
   assign stored_next = stored + (POINTER_W+1)'(store_push) - (POINTER_W+1)'(load_from_storage);

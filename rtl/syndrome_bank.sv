@@ -9,6 +9,7 @@ module syndrome_bank
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic flush,
 
   // lane read
@@ -66,11 +67,16 @@ module syndrome_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= array_read_data;
-    end
-  end
+  gated_register #(
+    .WIDTH(64)
+  ) u_read_data (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(read_pending),
+    .data_in(array_read_data),
+    .data_out(read_data)
+  );
 
   // modify stage
   always_ff @(posedge clk) begin
@@ -91,11 +97,16 @@ module syndrome_bank
   assign modify_mask = {56'd0, bch_column(modify_coordinate)} << {modify_slot, 3'b000};
   assign modified_entry = (modify_forward ? last_entry : array_read_data) ^ modify_mask;
 
-  always_ff @(posedge clk) begin
-    if (modify_valid) begin
-      last_entry <= modified_entry;
-    end
-  end
+  gated_register #(
+    .WIDTH(64)
+  ) u_last_entry (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(modify_valid),
+    .data_in(modified_entry),
+    .data_out(last_entry)
+  );
 
   // write port
   assign write_enable = modify_valid || writeback_valid || load_valid;

@@ -10,6 +10,7 @@ module syndrome_store
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic flush,
 
   // lane reads in the pass axis
@@ -89,6 +90,7 @@ module syndrome_store
     syndrome_bank u_bank (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .flush(flush),
       .read_valid(read_enable && bank_read),
       .read_address(read_step[STEP_W-1 -: 7]),

@@ -11,6 +11,7 @@ module update_network
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic flush,
   input  logic [1:0] pass_axis,
   input  logic drop_crossing,
@@ -73,6 +74,7 @@ module update_network
     ) u_buffer (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .flush(flush),
       .pass_axis(pass_axis),
       .drop_crossing(drop_crossing),
@@ -179,6 +181,7 @@ module update_network
     flip_queue u_queue (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .drop(flush),
       .commit(commit),
       .commit_through(commit_through),
