@@ -1,65 +1,98 @@
-// One cube bank: a fakeram7_256x256 with its port mux and read register.
-// A flip reads the word in one cycle and writes it back with the bit
-// inverted in the next, straight from the macro's read data, because a
-// register there would let a second flip to the word read the old value.
+// One cube bank: a fakeram7_256x256 with its port register and read
+// register. Every access is requested one cycle ahead, so that chip
+// enable, write enable and address come straight from registers. A flip
+// reads the word in one cycle and writes it back with the bit inverted in
+// the next, straight from the macro's read data, because a register there
+// would let a second flip to the word read the old value.
 module cube_bank (
   input  logic         clk,
   input  logic         reset,
+
+  // requests for the next cycle
   input  logic         decode_role,
   input  logic         fill_request,
-  input  logic         fill_retry,
   input  logic [7:0]   fill_address,
-  input  logic [255:0] fill_data,
   input  logic         drain_read,
   input  logic [7:0]   drain_address,
   input  logic         z_read,
-  input  logic [7:0]   z_address,
   input  logic         flip_read,
   input  logic         flip_write,
-  input  logic [7:0]   flip_address,
-  input  logic [7:0]   flip_bit,
+  input  logic [7:0]   decode_address,
+
+  // data of this cycle's write
+  input  logic [255:0] fill_data,
+  input  logic [15:0]  flip_group,
+  input  logic [15:0]  flip_offset,
   output logic [255:0] read_data
 );
 
+  logic         fill_waiting;
   logic         fill_write;
-  logic         enable;
-  logic         write;
+  logic         fill_enable;
   logic [7:0]   address;
+  logic         port_enable;
+  logic         port_write;
+  logic         port_flip;
+  logic [7:0]   port_address;
   logic [255:0] write_data;
   logic [255:0] macro_data;
   logic [255:0] flip_mask;
 
-  // A fill request that meets a drain read waits for its retry in the
-  // next cycle. The address follows the drain and the buffer's role, so
-  // the wait is not on the address path. A buffer keeps its decode role
-  // until the next cube is ready, and its drain starts before that.
-  assign fill_write = (fill_request && !drain_read) || fill_retry;
-  assign enable = fill_write || drain_read || z_read || flip_read || flip_write;
-  assign write = fill_write || flip_write;
+  // A fill that meets a drain read waits one cycle. The fill data is held
+  // for two cycles and the drain reads every other cycle, so the wait
+  // always ends in a write.
+  assign fill_write = (fill_request && !drain_read) || fill_waiting;
+
+  // The drain reads a buffer from the end of its window, while it still
+  // has the decode role until the next cube is ready, so the drain goes
+  // first. The other requests come only to the buffer of their role.
+  assign fill_enable = fill_request || fill_waiting;
 
   always_comb begin
     if (drain_read) begin
       address = drain_address;
-    end else if (!decode_role) begin
+    end else if (fill_enable) begin
       address = fill_address;
-    end else if (z_read) begin
-      address = z_address;
     end else begin
-      address = flip_address;
+      address = decode_address;
     end
   end
 
+  // port register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_waiting <= 1'b0;
+      port_enable <= 1'b0;
+      port_write <= 1'b0;
+      port_flip <= 1'b0;
+    end else begin
+      fill_waiting <= fill_request && drain_read;
+      port_enable <= drain_read || fill_enable || z_read || flip_read || flip_write;
+      port_write <= fill_write || flip_write;
+      port_flip <= flip_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_address <= address;
+  end
+
   // flip read-modify-write
-  assign flip_mask = 256'(1) << flip_bit;
-  assign write_data = flip_write ? (macro_data ^ flip_mask) : fill_data;
+  always_comb begin
+    for (int position = 0; position < 256; position++) begin
+      flip_mask[position] = flip_group[position / 16] && flip_offset[position % 16];
+    end
+  end
+
+  assign write_data = port_flip ? (macro_data ^ flip_mask) : fill_data;
 
   fakeram7_256x256 u_macro (
     .rd_out(macro_data),
-    .addr_in(address),
-    .we_in(write),
+    .addr_in(port_address),
+    .we_in(port_write),
     .wd_in(write_data),
     .clk(clk),
-    .ce_in(enable)
+    .ce_in(port_enable)
   );
 
   always_ff @(posedge clk) begin
@@ -70,6 +103,6 @@ module cube_bank (
   single_access: assert property (@(posedge clk) disable iff (reset)
     (3'(fill_write) + 3'(drain_read) + 3'(z_read) + 3'(flip_read) + 3'(flip_write)) <= 3'd1);
   role_access: assert property (@(posedge clk) disable iff (reset)
-    decode_role ? !(fill_request || fill_retry) : !(z_read || flip_read || flip_write));
+    decode_role ? !fill_enable : !(z_read || flip_read || flip_write));
 
 endmodule

@@ -1,9 +1,9 @@
 // Cube store: two buffers of four skewed banks. The fill buffer takes the
 // fill register's pairs while it drains the cube before; the decode buffer
-// serves the z former and the flip appliers. A fill write that meets a
-// drain read on its bank waits one cycle, which is always free because the
-// drain reads every other cycle and the fill register holds each pair for
-// two. Read data is registered beside each macro and selected from there.
+// serves the z former and the flip appliers. Every bank access is requested
+// one cycle ahead and registered at the bank, and each bank column keeps
+// its own copy of the fill pair for its two macros. Read data is registered
+// beside each macro and selected from there.
 module cube_store (
   input  logic              clk,
   input  logic              reset,
@@ -20,7 +20,7 @@ module cube_store (
   input  logic              cube_ready,
   input  logic              cube_buffer,
 
-  // drain
+  // drain, requested for the next cycle
   input  logic              drain_read,
   input  logic              drain_buffer,
   input  logic [1:0]        drain_bank,
@@ -43,37 +43,51 @@ module cube_store (
 );
 
   logic                   decode_buffer;
-  logic                   fill_conflict;
-  logic                   fill_waiting;
-  logic [7:0]             drain_select [2];
-  logic [255:0]           read_data [2][4];
-  logic [3:0][255:0]      decode_data;
+  logic [1:0]             decode_role;
+  logic [1:0]             decode_next;
+  logic [3:0][7:0]        decode_address;
+  logic [255:0]           column_data [4];
+  logic [7:0]             drain_select [3];
+  logic [1:0][3:0][255:0] read_data;
   logic                   z_read;
   logic [3:0][7:0]        z_address;
-  logic                   loading;
+  logic                   loading_next;
   logic [3:0]             flip_read;
   logic [3:0]             flip_write;
   logic [3:0][7:0]        flip_word;
-  logic [3:0][7:0]        flip_position;
+  logic [3:0][15:0]       flip_group;
+  logic [3:0][15:0]       flip_offset;
   logic [3:0]             applier_idle;
 
-  // buffer under decode; the first cube after reset fills buffer 0
+  // Buffer under decode; the first cube after reset fills buffer 0. The
+  // z former and each buffer's port logic have their own copy.
   always_ff @(posedge clk) begin
     if (reset) begin
       decode_buffer <= 1'b1;
+      decode_role <= 2'b10;
     end else if (cube_ready) begin
       decode_buffer <= cube_buffer;
+      decode_role <= {cube_buffer, !cube_buffer};
     end
   end
 
-  // a fill that meets a drain read on its bank retries in the next cycle
-  assign fill_conflict = fill_valid && drain_read && (drain_buffer == fill_buffer) && (drain_bank == fill_bank);
+  // Role of the next cycle. Z reads start in the cycle of cube_ready and
+  // follow it; flips never start in that cycle.
+  assign decode_next = cube_ready ? {cube_buffer, !cube_buffer} : decode_role;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fill_waiting <= 1'b0;
-    end else begin
-      fill_waiting <= fill_conflict;
+  // z reads and flips never meet, so the flip alone picks the address
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      decode_address[bank] = (flip_read[bank] || flip_write[bank]) ? flip_word[bank] : z_address[bank];
+    end
+  end
+
+  // fill pair, one copy per bank column
+  for (genvar bank = 0; bank < 4; bank++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (fill_valid && (fill_bank == 2'(bank))) begin
+        column_data[bank] <= fill_data;
+      end
     end
   end
 
@@ -83,19 +97,18 @@ module cube_store (
       cube_bank u_bank (
         .clk(clk),
         .reset(reset),
-        .decode_role(decode_buffer == 1'(buffer)),
+        .decode_role(decode_next[buffer]),
         .fill_request(fill_valid && (fill_buffer == 1'(buffer)) && (fill_bank == 2'(bank))),
-        .fill_retry(fill_waiting && (fill_buffer == 1'(buffer)) && (fill_bank == 2'(bank))),
         .fill_address(fill_address),
-        .fill_data(fill_data),
         .drain_read(drain_read && (drain_buffer == 1'(buffer)) && (drain_bank == 2'(bank))),
         .drain_address(drain_address),
-        .z_read(z_read && (decode_buffer == 1'(buffer))),
-        .z_address(z_address[bank]),
-        .flip_read(flip_read[bank] && (decode_buffer == 1'(buffer))),
-        .flip_write(flip_write[bank] && (decode_buffer == 1'(buffer))),
-        .flip_address(flip_word[bank]),
-        .flip_bit(flip_position[bank]),
+        .z_read(z_read && decode_next[buffer]),
+        .flip_read(flip_read[bank] && decode_role[buffer]),
+        .flip_write(flip_write[bank] && decode_role[buffer]),
+        .decode_address(decode_address[bank]),
+        .fill_data(column_data[bank]),
+        .flip_group(flip_group[bank]),
+        .flip_offset(flip_offset[bank]),
         .read_data(read_data[buffer][bank])
       );
     end
@@ -106,37 +119,34 @@ module cube_store (
     if (reset) begin
       drain_select[0] <= 8'd0;
       drain_select[1] <= 8'd0;
+      drain_select[2] <= 8'd0;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         drain_select[0][bank] <= drain_read && ({drain_buffer, drain_bank} == 3'(bank));
       end
       drain_select[1] <= drain_select[0];
+      drain_select[2] <= drain_select[1];
     end
   end
 
   always_comb begin
     drain_data = 256'b0;
     for (int bank = 0; bank < 8; bank++) begin
-      drain_data = drain_data | ({256{drain_select[1][bank]}} & read_data[bank / 4][bank % 4]);
+      drain_data = drain_data | ({256{drain_select[2][bank]}} & read_data[bank / 4][bank % 4]);
     end
   end
 
-  // z former on the decode buffer
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      decode_data[bank] = decode_buffer ? read_data[1][bank] : read_data[0][bank];
-    end
-  end
-
+  // z former on the decode buffer, from the cycle after cube_ready
   z_former u_z_former (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .zload_start(zload_start),
-    .bank_data(decode_data),
+    .load_start(cube_ready),
+    .decode_buffer(decode_buffer),
+    .bank_data(read_data),
     .z_read(z_read),
     .z_address(z_address),
-    .loading(loading),
+    .loading_next(loading_next),
     .zs_wr_valid(zs_wr_valid),
     .zs_wr_address(zs_wr_address),
     .zs_wr_data(zs_wr_data),
@@ -148,7 +158,7 @@ module cube_store (
     flip_applier u_applier (
       .clk(clk),
       .reset(reset),
-      .blocked(loading),
+      .blocked_next(loading_next),
       .flip_valid(flip_valid[bank]),
       .flip_address(flip_address[bank]),
       .flip_bit(flip_bit[bank]),
@@ -156,7 +166,8 @@ module cube_store (
       .access_read(flip_read[bank]),
       .access_write(flip_write[bank]),
       .access_address(flip_word[bank]),
-      .access_bit(flip_position[bank]),
+      .access_group(flip_group[bank]),
+      .access_offset(flip_offset[bank]),
       .idle(applier_idle[bank])
     );
   end
@@ -164,6 +175,10 @@ module cube_store (
   assign appliers_idle = &applier_idle;
 
   // every flip lands before the buffer changes role
-  flips_done_at_ready: assert property (@(posedge clk) disable iff (reset) !cube_ready || appliers_idle);
+  flips_done_at_ready: assert property (@(posedge clk) disable iff (reset) !cube_ready || (appliers_idle && (flip_read == 4'd0)));
+
+  // The z former starts on cube_ready, one cycle ahead of zload_start,
+  // because its first read is requested a cycle before it is made.
+  load_follows_ready: assert property (@(posedge clk) disable iff (reset) $past(cube_ready) == zload_start);
 
 endmodule

@@ -41,6 +41,7 @@ module input_stage (
   // cube_ready follows the last word on the port by this many cycles
   localparam int FILL_TO_READY = 3;
 
+  logic         port_live;
   logic         port_valid;
   logic         port_start;
   logic [127:0] port_data;
@@ -71,24 +72,21 @@ module input_stage (
   logic [127:0] x_read_data;
   logic [127:0] y_read_data;
 
-  // port registers
+  // The port registers take the pins with no gate in front. A word seen
+  // in the last cycle of reset is dropped by port_live instead.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_valid <= 1'b0;
-      port_start <= 1'b0;
-    end else begin
-      port_valid <= in_valid;
-      port_start <= in_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    port_valid <= in_valid;
+    port_start <= in_start;
     port_data <= in_data;
   end
 
+  always_ff @(posedge clk) begin
+    port_live <= !reset;
+  end
+
   // framing
-  assign start_word = port_valid && port_start;
-  assign next_word = port_valid && !port_start && receiving;
+  assign start_word = port_live && port_valid && port_start;
+  assign next_word = port_live && port_valid && !port_start && receiving;
   assign accept = start_word || next_word;
   assign drop = receiving && (!port_valid || port_start);
   assign word_index = start_word ? 11'd0 : word_count;

@@ -16,7 +16,7 @@ module output_stage (
   input  logic [3:0]   cube_passes,
   input  logic         cube_overrun,
 
-  // drain reads
+  // drain reads, requested for the next cycle
   output logic         drain_read,
   output logic         drain_buffer,
   output logic [1:0]   drain_bank,
@@ -33,11 +33,13 @@ module output_stage (
 
   logic         decode_buffer;
   logic         draining;
+  logic         request_now;
   logic [9:0]   next_pair;
-  logic [9:0]   read_pair;
-  logic         drain_first;
-  logic [2:0]   read_delay;
-  logic [1:0]   first_delay;
+  logic         held_buffer;
+  logic [1:0]   held_bank;
+  logic [7:0]   held_address;
+  logic [3:0]   read_delay;
+  logic [2:0]   first_delay;
   logic         capture_low;
   logic         capture_high;
   logic [3:0]   result_passes;
@@ -55,42 +57,42 @@ module output_stage (
     end
   end
 
-  // drain sequence: pair p at every other cycle from window_end + 1
+  // Drain reads are requested a cycle ahead: pair 0 in the cycle of
+  // window_end, pair p at window_end + 2p, each read in the next cycle.
+  // Between drains the held bank and address are those of pair 0.
   always_ff @(posedge clk) begin
     if (reset) begin
       draining <= 1'b0;
-      drain_read <= 1'b0;
-      drain_first <= 1'b0;
-      drain_buffer <= 1'b0;
+      request_now <= 1'b0;
       next_pair <= 10'd0;
+      held_buffer <= 1'b0;
+      held_bank <= 2'd0;
+      held_address <= 8'd0;
     end else if (window_end) begin
       draining <= 1'b1;
-      drain_read <= 1'b1;
-      drain_first <= 1'b1;
-      drain_buffer <= decode_buffer;
+      request_now <= 1'b0;
       next_pair <= 10'd1;
+      held_buffer <= decode_buffer;
     end else if (draining) begin
-      drain_first <= 1'b0;
-      drain_read <= !drain_read;
-      if (!drain_read) begin
+      request_now <= !request_now;
+      if (!request_now) begin
+        held_bank <= fec3d_pkg::cube_bank({next_pair[3:0], 2'b00}, next_pair[9:4]);
+        held_address <= fec3d_pkg::cube_address({next_pair[3:0], 2'b00}, next_pair[9:4]);
+      end else begin
         next_pair <= next_pair + 10'd1;
         if (next_pair == 10'd1023) begin
           draining <= 1'b0;
+          held_bank <= 2'd0;
+          held_address <= 8'd0;
         end
       end
-    end else begin
-      drain_read <= 1'b0;
     end
   end
 
-  assign read_pair = window_end ? 10'd0 : next_pair;
-
-  always_ff @(posedge clk) begin
-    if (window_end || (draining && !drain_read)) begin
-      drain_bank <= fec3d_pkg::cube_bank({read_pair[3:0], 2'b00}, read_pair[9:4]);
-      drain_address <= fec3d_pkg::cube_address({read_pair[3:0], 2'b00}, read_pair[9:4]);
-    end
-  end
+  assign drain_read = window_end || request_now;
+  assign drain_buffer = draining ? held_buffer : decode_buffer;
+  assign drain_bank = held_bank;
+  assign drain_address = held_address;
 
   // result of the cube, held until its first word
   always_ff @(posedge clk) begin
@@ -106,16 +108,16 @@ module output_stage (
   // read data is selected two cycles after the read
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_delay <= 3'd0;
-      first_delay <= 2'd0;
+      read_delay <= 4'd0;
+      first_delay <= 3'd0;
     end else begin
-      read_delay <= {read_delay[1:0], drain_read};
-      first_delay <= {first_delay[0], drain_first};
+      read_delay <= {read_delay[2:0], drain_read};
+      first_delay <= {first_delay[1:0], window_end};
     end
   end
 
-  assign capture_low = read_delay[1];
-  assign capture_high = read_delay[2];
+  assign capture_low = read_delay[2];
+  assign capture_high = read_delay[3];
 
   // output registers
   assign output_enable = capture_low || capture_high || out_valid;
@@ -137,9 +139,9 @@ module output_stage (
       out_overrun <= 1'b0;
     end else if (capture_low) begin
       out_valid <= 1'b1;
-      out_start <= first_delay[1];
+      out_start <= first_delay[2];
       out_data <= drain_data[127:0];
-      if (first_delay[1]) begin
+      if (first_delay[2]) begin
         out_passes <= result_passes;
         out_overrun <= result_overrun;
       end
