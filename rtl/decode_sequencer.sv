@@ -162,7 +162,6 @@ module decode_sequencer
   logic [7:0] queue_peak;
 
   // events
-  assign window_closing = phase != PHASE_IDLE && window_cycle == LAST_CYCLE - 11'd1;
   assign start_window = cube_ready && (phase == PHASE_IDLE || window_end);
   assign load_finished = zload_seen || zload_done;
   assign first_start = phase == PHASE_LOAD && load_finished && copy_done && !window_closing && !window_end;
@@ -209,14 +208,17 @@ module decode_sequencer
     end
   end
 
-  // window timer
+  // Window timer. The window's last but one cycle is decoded a cycle
+  // ahead, because the cut and the barrier wait on it.
   always_ff @(posedge clk) begin
     if (reset) begin
       window_cycle <= 11'd0;
       cycles_left <= 11'd0;
+      window_closing <= 1'b0;
       window_end <= 1'b0;
       zload_start <= 1'b0;
     end else begin
+      window_closing <= !start_window && phase != PHASE_IDLE && window_cycle == LAST_CYCLE - 11'd2;
       window_end <= window_closing;
       zload_start <= start_window;
       if (start_window) begin

@@ -4,15 +4,13 @@
 // The registered grant goes back to the lanes.
 module update_arbiter #(
   parameter int LANES = 32,
-  parameter int BANK = 0,
   parameter int PAYLOAD_W = 16
 ) (
   input  logic clk,
   input  logic reset,
   input  logic flush,
   input  logic accept,
-  input  logic [LANES-1:0] request_valid,
-  input  logic [LANES-1:0][1:0] request_bank,
+  input  logic [LANES-1:0] request,
   input  logic [LANES-1:0][PAYLOAD_W-1:0] request_payload,
   output logic [LANES-1:0] grant,
   output logic [LANES-1:0] grant_registered,
@@ -20,30 +18,38 @@ module update_arbiter #(
   output logic [PAYLOAD_W-1:0] out_payload
 );
 
-  localparam logic [1:0] BANK_INDEX = 2'(BANK);
-
-  logic [LANES-1:0] eligible;
   logic [LANES-1:0] above_last;
   logic [LANES-1:0] preferred;
-  logic [LANES-1:0] candidates;
+  logic [LANES-1:0] first_preferred;
+  logic [LANES-1:0] first_any;
+  logic [LANES-1:0] winner;
   logic [PAYLOAD_W-1:0] selected;
 
-  // requests for this bank
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = accept && request_valid[lane] && request_bank[lane] == BANK_INDEX;
+  // Bit i tells whether any bit below i is set. The spread doubles its
+  // reach at each level, so the depth grows with log2 of the lanes.
+  function automatic logic [LANES-1:0] any_below(input logic [LANES-1:0] value);
+    logic [LANES-1:0] spread;
+    spread = value << 1;
+    for (int reach = 1; reach < LANES; reach = reach * 2) begin
+      spread = spread | (spread << reach);
     end
-  end
+    return spread;
+  endfunction
 
   // lowest request above the last grant, else the lowest
-  assign preferred = eligible & above_last;
-  assign candidates = preferred != '0 ? preferred : eligible;
-  assign grant = candidates & (~candidates + 1'b1);
+  assign preferred = request & above_last;
+  assign first_preferred = preferred & ~any_below(preferred);
+  assign first_any = request & ~any_below(request);
+  assign winner = preferred != '0 ? first_preferred : first_any;
+
+  // The payload follows the winner whether or not the destination accepts,
+  // which keeps the accept signal off the payload path.
+  assign grant = accept ? winner : '0;
 
   always_comb begin
     selected = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      selected = selected | (grant[lane] ? request_payload[lane] : '0);
+      selected = selected | (winner[lane] ? request_payload[lane] : '0);
     end
   end
 
@@ -51,7 +57,7 @@ module update_arbiter #(
     if (reset) begin
       above_last <= '0;
     end else if (grant != '0) begin
-      above_last <= ~((grant << 1) - 1'b1);
+      above_last <= any_below(grant);
     end
   end
 

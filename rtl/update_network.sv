@@ -54,8 +54,8 @@ module update_network
   logic [LANES-1:0][7:0] lane_flip_bit;
   logic [LANES-1:0] buffer_busy;
 
-  logic [KINDS-1:0][LANES-1:0] held_valid;
-  logic [KINDS-1:0][LANES-1:0][1:0] held_bank;
+  logic [KINDS-1:0][LANES-1:0][1:0] request_bank;
+  logic [KINDS-1:0][3:0][LANES-1:0] held_request;
   logic [KINDS-1:0][LANES-1:0][15:0] held_payload;
   logic [KINDS-1:0][3:0][LANES-1:0] grant_now;
   logic [KINDS-1:0][3:0][LANES-1:0] grant_registered;
@@ -115,14 +115,26 @@ module update_network
     end
   end
 
-  // request copies beside the arbiters
+  // Request copies beside the arbiters, already sorted by bank so that
+  // no arbiter compares bank numbers on its way to the grant.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_bank[0][lane] = line_bank(first_line[lane]);
+      request_bank[1][lane] = line_bank(second_line[lane]);
+      request_bank[2][lane] = lane_flip_bank[lane];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int kind = 0; kind < KINDS; kind++) begin
-        if (reset || flush) begin
-          held_valid[kind][lane] <= 1'b0;
-        end else begin
-          held_valid[kind][lane] <= lane_request[lane][kind] && !granted_now[kind][lane] && !granted_before[kind][lane];
+        for (int bank = 0; bank < 4; bank++) begin
+          if (reset || flush) begin
+            held_request[kind][bank][lane] <= 1'b0;
+          end else begin
+            held_request[kind][bank][lane] <= lane_request[lane][kind] && !granted_now[kind][lane] && !granted_before[kind][lane]
+                                              && request_bank[kind][lane] == 2'(bank);
+          end
         end
       end
     end
@@ -130,11 +142,8 @@ module update_network
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      held_bank[0][lane] <= line_bank(first_line[lane]);
       held_payload[0][lane] <= {line_address(first_line[lane]), line_slot(first_line[lane]), first_coordinate[lane]};
-      held_bank[1][lane] <= line_bank(second_line[lane]);
       held_payload[1][lane] <= {line_address(second_line[lane]), line_slot(second_line[lane]), second_coordinate[lane]};
-      held_bank[2][lane] <= lane_flip_bank[lane];
       held_payload[2][lane] <= {lane_flip_address[lane], lane_flip_bit[lane]};
     end
   end
@@ -152,15 +161,13 @@ module update_network
 
       update_arbiter #(
         .LANES(LANES),
-        .BANK(bank),
         .PAYLOAD_W(16)
       ) u_arbiter (
         .clk(clk),
         .reset(reset),
         .flush(flush),
         .accept(accept),
-        .request_valid(held_valid[kind]),
-        .request_bank(held_bank[kind]),
+        .request(held_request[kind][bank]),
         .request_payload(held_payload[kind]),
         .grant(grant_now[kind][bank]),
         .grant_registered(grant_registered[kind][bank]),
@@ -197,6 +204,6 @@ module update_network
     );
   end
 
-  assign busy = buffer_busy != '0 || held_valid != '0 || out_valid != '0;
+  assign busy = buffer_busy != '0 || held_request != '0 || out_valid != '0;
 
 endmodule
