@@ -30,7 +30,18 @@ module arrival_store (
     read_data <= macro_data;
   end
 
+  // Assertions judge nothing before reset has acted. The flag takes an
+  // initial value instead of a reset because it must be known before the
+  // first reset, and synthesis drops it because only assertions read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one access per cycle
-  single_access: assert property (@(posedge clk) disable iff (reset) !(write && read));
+  single_access: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(write && read));
 
 endmodule

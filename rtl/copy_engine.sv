@@ -199,8 +199,19 @@ module copy_engine (
     end
   end
 
+  // Assertions judge nothing before reset has acted. The flag takes an
+  // initial value instead of a reset because it must be known before the
+  // first reset, and synthesis drops it because only assertions read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the first pass takes the stores in the cycle of its acknowledge
-  ack_takes_stores: assert property (@(posedge clk) disable iff (reset) !(copy_ack && xy_free));
-  ack_after_done: assert property (@(posedge clk) disable iff (reset) !copy_ack || copy_done);
+  ack_takes_stores: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(copy_ack && xy_free));
+  ack_after_done: assert property (@(posedge clk) disable iff (reset || !reset_seen) !copy_ack || copy_done);
 
 endmodule

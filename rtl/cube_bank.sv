@@ -99,10 +99,21 @@ module cube_bank (
     read_data <= macro_data;
   end
 
+  // Assertions judge nothing before reset has acted. The flag takes an
+  // initial value instead of a reset because it must be known before the
+  // first reset, and synthesis drops it because only assertions read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one access per cycle, each from its own role
-  single_access: assert property (@(posedge clk) disable iff (reset)
+  single_access: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     (3'(fill_write) + 3'(drain_read) + 3'(z_read) + 3'(flip_read) + 3'(flip_write)) <= 3'd1);
-  role_access: assert property (@(posedge clk) disable iff (reset)
+  role_access: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     decode_role ? !fill_enable : !(z_read || flip_read || flip_write));
 
 endmodule

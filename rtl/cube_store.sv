@@ -174,11 +174,22 @@ module cube_store (
 
   assign appliers_idle = &applier_idle;
 
+  // Assertions judge nothing before reset has acted. The flag takes an
+  // initial value instead of a reset because it must be known before the
+  // first reset, and synthesis drops it because only assertions read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every flip lands before the buffer changes role
-  flips_done_at_ready: assert property (@(posedge clk) disable iff (reset) !cube_ready || (appliers_idle && (flip_read == 4'd0)));
+  flips_done_at_ready: assert property (@(posedge clk) disable iff (reset || !reset_seen) !cube_ready || (appliers_idle && (flip_read == 4'd0)));
 
   // The z former starts on cube_ready, one cycle ahead of zload_start,
   // because its first read is requested a cycle before it is made.
-  load_follows_ready: assert property (@(posedge clk) disable iff (reset) $past(cube_ready) == zload_start);
+  load_follows_ready: assert property (@(posedge clk) disable iff (reset || !reset_seen) $past(cube_ready && !reset) == zload_start);
 
 endmodule

@@ -142,9 +142,20 @@ module syndrome_bank
     .wclk(clk)
   );
 
+  // Assertions judge nothing before reset has acted. The flag takes an
+  // initial value instead of a reset because it must be known before the
+  // first reset, and synthesis drops it because only assertions read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one writer per cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (32'(modify_valid) + 32'(writeback_valid) + 32'(load_valid) <= 1);
     end
   end
