@@ -5,9 +5,11 @@ fec3d design review
 The plan was reviewed twice before design work by reviewers who had only the
 requirements and the plan. Each finding below is a case that fails on the
 plan as it stood, with the fix taken into the fec3d specification and the
-bench run or other run that covers it. R1 to R9 come from the first review and
-S1 to S4 from the second. L1 to L4 were found while the specification was
-written.
+testbench run (``+test=...``) or flow run that covers it. R1 to R9 come from
+the first review and S1 to S4 from the second. L1 to L4 were found while the
+specification was written. A1 is a change of architecture after the first
+synthesis, which was reviewed in the same way. Where no run can show the
+failing case yet, the row says that it is open and why.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +31,8 @@ written.
        data to its own write port (about 390 ps, an estimate on the
        typical-only SRAM views), with forwarding for the next cycle. All other
        macro outputs stay registered.
-     - ``+test=rmw_same_entry`` (updates 1, 2 and 3 cycles apart, back-to-back
-       flips to one word, against the model)
+     - ``+test=rmw_same_entry`` (updates 0 to 3 cycles apart in each pass
+       axis, four and eight flips into one cube word, against the model)
    * - R2
      - After an idle gap of 6 cycles between cubes, 12 of every 16 fill
        writes meet a drain read on the same single-port bank (also gaps of 4,
@@ -39,7 +41,8 @@ written.
      - A 256-bit fill register. A fill write that meets a drain read waits one
        cycle, which is always free. Every bank wrapper asserts one access per
        cycle.
-     - ``+test=gaps`` (gaps of 0 to 15 cycles), ``+test=workload``
+     - ``+test=gaps`` (each gap of 0 to 15 cycles once), ``+test=workload``,
+       with the bank wrappers' one-access assertion in every run
    * - R3
      - At 2e-3 with 32 lanes the first pass makes about 463 corrections
        against 2 flips per cycle of application. With 32-entry queues the
@@ -48,9 +51,8 @@ written.
      - Flip queues hold a whole pass's flips for their bank, 176 entries. The
        model's first-pass statistics give a minimum of 170 for less than one
        overflow per million cubes.
-     - ``+test=workload`` (peak queue occupancy, first-pass tail),
-       ``+test=overrun`` (a queue fills and the lanes stall), the model's
-       statistics run
+     - ``+test=workload`` (queue peak 131 of 176 at 2,038 ppm),
+       ``+test=overrun`` (a queue reaches 176 and the lanes stall)
    * - R4
      - A stop with 10 cycles left, after which 32 corrections already decoded
        flip one word (64 cycles on one bank), misses the drain. The kept line
@@ -68,8 +70,9 @@ written.
      - high
      - Convergence is defined in revision A. Later passes count as completed
        and a cut after convergence is not an overrun.
-     - ``+test=converge_late`` on both revisions (same output, sideband,
-       registers and interrupt)
+     - ``+test=converge_late`` on revision A (cubes converged before the cut
+       leave with all 6 passes and no overrun). Open for revision B, which
+       is not built yet.
    * - R6
      - At power-up a clock gate's enable resets to closed, so flops behind it
        never see the synchronous reset. ``out_valid`` keeps its power-up value
@@ -78,34 +81,35 @@ written.
      - The gate wrapper ORs the domain's reset into the enable, and the
        minimum reset length covers the synchroniser, the reset pipeline and
        two more edges.
-     - ``+test=resets``, the four-state simulation after reset, gate-level
-       runs from random starts
+     - ``+test=resets``, ``+test=reset_cdc``. The four-state simulation
+       after reset and gate-level runs are open, because neither has been
+       run yet.
    * - R7
      - At the end of each plane 64 y-line syndromes (four 128-bit words)
        finish in one cycle, while the single-port arriving store takes one word
        per cycle and one cycle in eight during a copy.
      - medium
      - A holding register for the four words, written out in the free slots.
-     - ``+test=workload`` (back to back with the copy running, against the
-       model)
+     - ``+test=workload`` (cubes back to back with the copy running,
+       against the model)
    * - R8
      - The load needs about 296 cycles with the copies in it, and the
        first-pass tail is 29 cycles at the 99.9th percentile (65 to 150 with
        lane buffers of 2 or 1), which left about 26 cycles of margin.
      - medium
      - The x and y copies run during the previous cube's final z pass, so the
-       load is the z formation alone (262 cycles). Lane buffers hold 4
-       entries. The budget takes the model's tail.
-     - ``+test=workload`` (phase cycles, tail and margin from the registers),
-       the model's statistics run
+       load is the z formation alone (266 cycles as built). Lane buffers
+       stall the reads at 4 corrections. The budget takes the measured tail.
+     - ``+test=workload`` (load 266 cycles, first pass at most 289, latest
+       convergence in window cycle 1,872, 129 cycles of margin with 16
+       lanes)
    * - R9
      - With registers at the edges, latency comes to about 4,099 cycles
        against the limit of 4,100.
      - medium
      - The window is what remains between the last fill write and the first
-       drain read (2,044 cycles), and the latency is a fixed constant of at
-       most 4,100.
-     - ``+test=workload`` (latency figure, a locked goal)
+       drain read (2,044 cycles), and the latency is a fixed 4,098 cycles.
+     - ``+test=workload`` (latency 4,098 for every cube, a locked goal)
    * - S1
      - A pass reaches its barrier with 40 cycles left, no committed flips
        waiting and 30 new flips for one bank. A cut rule that counts only
@@ -115,7 +119,9 @@ written.
      - The cut rule counts committed and uncommitted flips, so such a pass is
        cut while 72 or more cycles are left and the cube leaves with all of a
        pass's flips or none.
-     - ``+test=burst``, ``+test=overrun``
+     - ``+test=burst`` (32-flip bursts into one word in z passes near the
+       window's end, cubes cut after 3 of 6 passes, against the model),
+       ``+test=overrun``
    * - S2
      - In the first pass one bank receives more corrections than its queue
        holds. All are uncommitted, so none can be applied, the lanes stall and
@@ -124,11 +130,12 @@ written.
        so most cubes would.
      - high
      - Early commit. When a queue is full of uncommitted flips and the cycles
-       left cover the worst case of the rest of the pass, the pass is
-       committed at once, its flips commit as they enter, and it is never
-       cut.
-     - ``+test=overrun`` (3.5e-3, queue full and committed early, against the
-       model)
+       left cover the worst case of the rest of the pass (every line not yet
+       counted correcting into the fullest bank), the pass is committed at
+       once, and its flips commit as they enter.
+     - ``+test=overrun`` (1,000 errors: a queue full, committed early, all 6
+       passes; 1,400 errors: the bound fails and the cut ends the first
+       pass in window cycle 1,681; both against the model)
    * - S3
      - A core reset of about 5 ns (7 ``clk`` cycles) falls between two
        ``pclk`` edges. The clk side of an event crossing clears, the pclk side
@@ -136,9 +143,14 @@ written.
      - high
      - Each reset reaches the far side of every crossing through that side's
        synchroniser, which is kept cleared until the near side's reset value
-       has passed. Each minimum reset length covers both clocks.
-     - ``+test=reset_cdc`` (each reset at its minimum length in each cycle of
-       a crossing transfer), ``+test=resets``
+       has passed. Each reset must last at least 60 ns, which covers both
+       clocks.
+     - ``+test=reset_cdc`` (each reset and both in each cycle of a crossing
+       transfer) and ``+test=resets`` show no false event after a reset of
+       80 ns. The failing case is open: in the testbench resets of 20 to
+       60 ns all passed, so it cannot show a reset that is too short. A unit
+       test of the decoder core, outside the testbench, showed a 5 ns core
+       reset failing.
    * - S4
      - Revision B's count was prepared as one more interrupt source. A cube
        with corrections in its last three passes would then raise ``irq``,
@@ -147,16 +159,19 @@ written.
      - The count masks ``irq`` while it is not zero, status bits still set,
        and any write clears it. A cube's count is taken no later than its
        ``CUBE_DONE`` bit.
-     - ``+test=apb`` on revision B
+     - Open, because revision B is not built yet. ``+test=apb`` is to run on
+       it.
    * - L1
      - With each flip queue taking one entry per cycle, eight lanes feed
        each queue at 32 lanes. The first-pass tail at the 99.9th percentile is
        45 cycles against the 40 allowed, and the second pass adds a tail of
        5.
      - low
-     - The budget takes 45 cycles for the first pass and 5 for the second
-       (99.9th percentiles), and the margin falls from 56 to 46 cycles.
-     - the model's statistics run, ``+test=workload``
+     - The 32-lane budget takes 45 cycles for the first pass and 5 for the
+       second (99.9th percentiles), which leaves 42 cycles of margin.
+     - ``+test=workload`` measures the tail only at 16 lanes (up to 23
+       cycles, against the model's 8). The 32-lane budget is open, since
+       that setting is not built.
    * - L2
      - With ``PASS_LIMIT`` = 4 the final pass is an x pass. If the copy of the
        next cube may write the x and y stores from the start of the final
@@ -164,7 +179,9 @@ written.
      - high
      - The copy may start at the final pass only when that pass is a z pass,
        and otherwise when the cube stops.
-     - ``+test=apb`` (cubes at ``PASS_LIMIT`` 4, against the model)
+     - ``+test=apb`` (a cube at ``PASS_LIMIT`` 2, final y pass),
+       ``+test=reset_cdc`` (a cube at ``PASS_LIMIT`` 4, final x pass), both
+       against the model
    * - L3
      - With ``PASS_LIMIT`` = 0 no first pass starts, so the copy of the cube's
        syndromes is never taken, the copy of the next cube cannot start, and
@@ -179,4 +196,20 @@ written.
        ``LAST_END`` differs between the revisions.
      - medium
      - ``LAST_END`` gives the convergence cycle when the cube converged.
-     - ``+test=converge_late`` on both revisions
+     - ``+test=converge_late`` on revision A. Open for revision B, which is
+       not built yet.
+   * - A1
+     - At 32 lanes the decoder core alone synthesised to 86,830 cells, half
+       of it hold multiplexers in front of the 11,264 flip-queue flops, and
+       the whole design to 100,338 (run 1). That is far above the 80,000
+       placed cells of the specification and close to what sign-off fits on this
+       machine.
+     - high
+     - Every flip-queue entry, lane-buffer entry and two registers of each
+       syndrome bank load through a clock gate of their own, which removes
+       the hold multiplexers (876 gates with 16 lanes), and ``LANES`` is 16.
+       The design synthesised to 77,903 cells and placed 87,073.
+     - every testbench run (``+test=workload``, ``overrun``, ``burst``,
+       ``converge_late``, ``framing``, ``rmw_same_entry``, ``apb``,
+       ``resets``, ``reset_cdc``, ``gaps``), synthesis and placement run 2
+       (commit 02d9d17)

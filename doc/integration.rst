@@ -4,7 +4,7 @@ fec3d integration notes
 
 fec3d is a hard macro for the chip's DSP. It decodes the 3D product code of
 the data-center interconnect, one cube of 64 x 64 x 64 bits every 2,048 cycles
-of a 1.41 GHz clock, at a constant latency of at most 4,100 cycles. Data enters
+of a 1.41 GHz clock, at a constant latency of 4,098 cycles. Data enters
 from the demapper on the west edge and leaves to the deframer on the east
 edge, and the block is controlled over APB4 from the north. The chip carries
 eight instances. This note gives what the chip team needs to place, connect,
@@ -41,11 +41,11 @@ Resets
 low, may be asserted asynchronously, and are synchronised inside. Each may be
 used alone. A core reset drops the cubes in flight and clears the counts, and
 an APB reset clears the registers and the counts, while the core goes on
-decoding. Each reset must be held low for at least its minimum length, given
-in the fec3d specification, section Clocks and resets, because it must clear
-the far side of the crossings on the other clock too. Nothing of the block may
-be used until its release has passed the synchronisers. ``STATUS.CORE_READY``
-shows when the core is running.
+decoding with the reset ``PASS_LIMIT``. Each reset must be held low for at
+least its minimum length, given in the fec3d specification, section Resets,
+because it must clear the far side of the crossings on the other clock too.
+Nothing of the block may be used until its release has passed the
+synchronisers. ``STATUS.CORE_READY`` shows when the core is running.
 
 Port timing
 ===========
@@ -109,9 +109,9 @@ drop was held to 3% per rail on its own grid, with 6 mW per 256x256 macro,
 3 mW per 256x128 and 2 mW per 128x64. The chip grid's drop to the block's M9
 adds to that, so the chip's own share must be budgeted on top.
 
-The outline is a 1.6:1 rectangle, about 360 x 225 um at 56% starting
-utilisation. That figure is an estimate until the first synthesis fixes it,
-and the LEF gives the final one.
+The outline is a 1.6:1 rectangle of 352.512 x 220.320 um, which 56% starting
+utilisation gave at the first synthesis with 16 lanes. The LEF gives the final
+one.
 
 Hand-off views
 ==============

@@ -235,9 +235,9 @@ Output port
 
 Each decoded cube leaves as 2,048 words on consecutive cycles in the input's
 order. ``out_valid`` is high for all of them, and ``out_start`` is high with
-word 0. ``out_start`` comes a constant number of cycles (at most 4,100) after
-the cube's ``in_start``, so the output keeps the input's spacing. A dropped
-cube leaves a gap of its own length.
+word 0. ``out_start`` comes exactly 4,098 cycles after the cube's
+``in_start``, so the output keeps the input's spacing. A dropped cube leaves
+a gap of its own length.
 
 ``out_passes`` and ``out_overrun`` change in the ``out_start`` cycle and hold
 until the next ``out_start``. ``out_passes`` gives the cube's completed passes
@@ -258,19 +258,19 @@ completed and the cube had not converged. Both are 0 after a core reset.
      - 1
      - 1
      - word 0
-     - 12
+     - 6
      - 0
    * - 1 to 2,047
      - 1
      - 0
      - words 1 to 2,047
-     - 12
+     - 6
      - 0
-   * - 2,048 (next cube, back to back, cut in pass 11)
+   * - 2,048 (next cube, back to back, cut in pass 5)
      - 1
      - 1
      - word 0
-     - 10
+     - 4
      - 1
 
 APB protocol
@@ -346,13 +346,13 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0xFEC30A20
+     - 0xFEC30A10 (0xFEC30A20 with 32 lanes)
      - [31:16] 0xFEC3, [15:8] revision (0x0A for A, 0x0B for B), [7:0]
        ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
-     - 12 (6 with 16 lanes)
+     - 6 (12 with 32 lanes)
      - [3:0] ``PASS_LIMIT``. Values above the passes per window act as the
        maximum. A value applies from the first window that starts after its
        transfer to the core has completed.
@@ -420,25 +420,34 @@ example the first pass's barrier of a cube that was cut in its first pass.
 ``LAST_END`` gives the convergence cycle rather than the end of the passes
 that follow it, so that both revisions read the same.
 
-``CTRL_BUSY`` is 1 from a ``CTRL`` write until the core holds that value, and
-also after either reset until the core holds the reset value again.
-``CORE_READY`` is 0 while the core domain is in reset and for the few ``pclk``
-cycles that its synchroniser takes.
+``CTRL_BUSY`` is 1 from a ``CTRL`` write until the core holds that value. It
+is also 1 while either reset lasts and after it, until the core holds the
+value of ``CTRL`` again. After a core reset that is the value written before,
+and after an APB reset it is the reset value. ``CORE_READY`` is 0 while
+either domain is in reset, because its synchroniser is cleared by both, and
+reads 1 again two ``pclk`` cycles after the later of the two resets has left
+the APB side.
 
 Counts and events
 -----------------
 
 The counts are kept on ``clk`` and read on ``pclk`` through Gray-coded
-synchronisers. ``CUBES``, ``LAST_CUBE``, ``LAST_TIMING`` and ``LAST_END``
-change together in one ``pclk`` cycle, within 8 ``pclk`` cycles after the
-cube's ``out_start``. An ``IRQ_STATUS`` bit sets at most 3 ``pclk`` cycles
-after its count changes (``CUBE_DONE`` with ``CUBES``, ``OVERRUN`` with
-``OVERRUNS``, ``FRAMING_ERROR`` with ``FRAMING``). ``irq`` is the registered
-OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows them one ``pclk`` cycle
-later. In revision B it is also held low while ``UNCONVERGED`` is not zero.
+synchronisers. A cube's counts change on ``clk`` at the end of its window,
+3 ``clk`` cycles before its ``out_start``. ``CUBES``, ``LAST_CUBE``,
+``LAST_TIMING`` and ``LAST_END`` change together on one ``pclk`` edge, the
+2nd, 3rd or 4th after the ``clk`` edge that raises ``out_start``, depending on
+the phase of the clocks and on the synchroniser. ``OVERRUNS`` has a
+synchroniser of its own and can change one ``pclk`` edge before or after
+``CUBES``. An ``IRQ_STATUS`` bit sets exactly 3 ``pclk`` edges after the edge
+on which its count changes (``CUBE_DONE`` with ``CUBES``, ``OVERRUN`` with
+``OVERRUNS``, ``FRAMING_ERROR`` with ``FRAMING``). The three edges let a
+reset of either domain clear an event that it caused itself. ``irq`` is the
+registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows them one
+``pclk`` edge later. In revision B it is also held low while ``UNCONVERGED``
+is not zero.
 
 For example, a cube that ends with ``out_overrun`` set increments ``CUBES``
-and ``OVERRUNS``, writes ``LAST_CUBE`` with passes 10, overrun 1,
+and ``OVERRUNS``, writes ``LAST_CUBE`` with passes 4, overrun 1,
 converged 0, and sets ``CUBE_DONE`` and ``OVERRUN``. With only ``OVERRUN``
 enabled, ``irq`` rises one ``pclk`` cycle after that bit.
 
@@ -475,8 +484,9 @@ are correct.
      - ``CTRL`` takes the new value at once, and a new transfer carries it
        after the running one, so the core ends with the last value written.
        Values in between may never reach it.
-   * - ``CTRL`` transfer completing in the cycle of a window start
-     - A value that the core holds in window cycle 0 applies to that window,
+   * - ``CTRL`` transfer completing as a window starts
+     - A value that the core holds in the cycle before window cycle 0
+       (cycle 2,050 after the cube's ``in_start``) applies to that window,
        and a later one applies to the next.
    * - revision B: write to ``UNCONVERGED`` in the cycle in which a cube with
        ``RECENT`` is counted
@@ -490,14 +500,18 @@ are correct.
      - The change is lost, both sides of the counts and the ``LAST``
        registers clear, and no ``IRQ_STATUS`` bit sets.
    * - APB reset (``presetn``) during a ``CTRL`` transfer
-     - Either the old or the transferred value may reach the core first. The
-       reset value is sent after the reset and applies from the first window
-       that starts after it has arrived.
+     - The transfer is dropped. The core goes to the reset ``PASS_LIMIT`` on
+       the 4th ``clk`` edge after ``presetn`` falls, and windows that start
+       from then on use it. A window already running keeps its value. The
+       reset value is sent again after the reset, with ``CTRL_BUSY`` 1 until
+       it has arrived.
    * - APB reset while a count change or a result is crossing
      - The change is lost, both sides of the counts and the ``LAST``
        registers clear, and no event is raised.
    * - APB access in the first ``pclk`` cycle after the APB reset ends
-     - Accepted with ``pready`` high.
+     - An access whose setup phase is sampled at the 4th ``pclk`` edge after
+       ``presetn`` rises completes at the 5th without a wait state.
+       ``pready`` is 0 before that edge.
    * - APB access while the core alone is in reset
      - Accepted. The counts and ``CORE_READY`` read 0, and a ``CTRL`` write
        waits with ``CTRL_BUSY`` high.
@@ -525,6 +539,6 @@ are correct.
    * - copy reads and arriving-store writes on one arriving store
      - The write goes first, and the copy yields one cycle in eight.
 
-The minimum length of each reset, and the edge after which its domain
-accepts transfers again, are given in the fec3d specification, section Clocks
-and resets. An access in the first cycle after that edge is accepted.
+The minimum length of each reset and the edge from which its domain
+accepts transfers again are given in the fec3d specification, section
+Resets. A transfer at that edge is accepted.

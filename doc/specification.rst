@@ -28,9 +28,10 @@ sideband that says how many passes completed and whether the cube overran its
 window.
 
 The parameter ``LANES`` of the top module ``fec3d`` sets the number of decode
-lanes. It is 32, and 16 is allowed. A pass takes 4,096 / ``LANES`` read steps,
-so a window holds ``LANES`` / 8 iterations of three passes (12 passes with 32
-lanes, 6 with 16).
+lanes. The design is built with 16 lanes, and the parameter still supports 32
+(see `Lane count`_). A pass takes 4,096 / ``LANES`` read steps, so a window
+holds ``LANES`` / 8 iterations of three passes (6 passes with 16 lanes, 12 with
+32).
 
 The design is flat. It is built, placed and routed as one level, so its
 sign-off timing is flat timing and no budget is split between levels.
@@ -132,12 +133,61 @@ Units
      - ``LANES`` lanes and the decode sequencer (window timer, phases, pass
        barrier, cut and commit, convergence)
    * - update network
-     - lane output buffers (4 entries each), eight syndrome-bank arbiters,
-       four flip-queue arbiters, four flip queues with head, commit and tail
-       pointers
+     - lane output buffers (a head and eight entries each), eight
+       syndrome-bank arbiters, four flip-queue arbiters, four flip queues
+       with head, commit and tail pointers
    * - output stage
      - drain sequencing, output registers and sideband, APB4 registers,
        interrupt, clock-domain crossings
+
+Lane count
+----------
+
+From 16 to 32 lanes are accepted, and the count was set at the first
+synthesis to come nearest to 80,000 placed cells. These were the counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 19 19
+
+   * - synthesis
+     - lanes
+     - cells
+     - placed cells
+   * - whole design, flip-queue entries with hold multiplexers (run 1)
+     - 32
+     - 100,338
+     - not counted
+   * - decoder core alone, with hold multiplexers
+     - 32
+     - 86,830
+     -
+   * - decoder core alone, with hold multiplexers
+     - 16
+     - 71,228
+     -
+   * - decoder core alone, gated entries (commit 02d9d17)
+     - 16
+     - 42,980
+     -
+   * - whole design, gated entries (run 2, commit 02d9d17)
+     - 16
+     - 77,903
+     - 87,073 (taps excluded)
+
+The decoder core alone came to 86,830 cells at 32 lanes, before the rest of
+the design was counted. Half of it was the flip queues, where each of the
+11,264 entry flops had a hold multiplexer in front of it. We now load every
+entry through a clock gate of its own (see `Clock gates`_), which took the
+core at 16 lanes from 71,228 to 42,980 cells. With 16 lanes the whole design
+synthesised to 77,903 cells and placed 87,073, so 16 is the setting nearest to
+80,000 placed cells, and the design is built with it. The Runs document
+records both (runs 1 and 2).
+
+``LANES`` = 32 is still supported. The sequencer, lanes, stores and network
+are written for either value, and the cycle budget below gives its window
+(`Cycle budget`_). It has not been synthesised with the gated entries, and
+the testbench runs at 16 lanes.
 
 Memories
 ========
@@ -235,7 +285,8 @@ one per bank, and lane i decodes slot i mod 8 of the (i / 8)-th entry of the
 step. With 32 lanes step t reads all four banks at address t. With 16 lanes
 the even steps read banks 0 and 1 and the odd steps banks 2 and 3. Line L is
 thus read in step L / ``LANES`` by lane L mod ``LANES``. The x-line of the
-example is read by lane 22 in step 6 with 32 lanes.
+example is read by lane 6 in step 13 with 16 lanes, and by lane 22 in step 6
+with 32.
 
 A correction at position p of line (outer o, inner n) updates these lines.
 
@@ -305,71 +356,121 @@ Timeline
 --------
 
 Cycle t = 0 is the cycle in which ``in_start`` (word 0) is on the input port,
-and word w is on the port in cycle w. The input stage marks the cube ready in
-cycle 2,047 + F, where F (``FILL_TO_READY``) is a constant of the cube path
-that covers the fill register and its one-cycle wait. Window cycle 0 is the
-next cycle. The window lasts ``WINDOW_CYCLES`` = 2,044 cycles, whatever
-happens in it. Its last cycle, 2,043, carries the cube's result, and every
-committed flip has been written to its bank by the end of that cycle. The
-drain reads its first word in the next cycle.
+and word w is on the port in cycle w. The input stage registers the port,
+packs word pairs into the fill register and marks the cube ready in cycle
+2,047 + F, where F (``FILL_TO_READY``) = 3 covers the port register, the fill
+register and the bank's port register, so the last pair is written in the
+cycle of ``cube_ready``. That write never waits for a drain read, because the
+drain that shares its buffer has ended 5 cycles before. Window cycle 0 is the
+next cycle, t = 2,051. The window lasts ``WINDOW_CYCLES`` = 2,044 cycles,
+whatever happens in it. Its last cycle, window cycle 2,043, carries
+``window_end`` with the cube's result, and every committed flip has been
+written to its bank by the end of that cycle. The drain reads its first word
+in the next cycle.
 
-Latency from ``in_start`` to ``out_start`` is therefore 2,048 + F + 2,044 + O
-= 4,092 + F + O cycles, where O is the output stage's pipeline from the first
-drain read to ``out_start``. It is a constant, and F + O must not exceed 8
-cycles, which keeps the latency within the specification's 4,100 cycles. The
-window length is what remains between the last fill write and the first drain
-read under that limit.
+The drain read is requested in the cycle of ``window_end``, made in the next
+cycle, registered beside the macro, selected and registered at the port, so
+``out_start`` comes 4 cycles after ``window_end``. The latency from
+``in_start`` to ``out_start`` is therefore 2,051 + 2,043 + 4 = 4,098 cycles
+for every cube, within the specification's 4,100. Put another way, it is
+2,048 + F + 2,044 + O with O = 3 cycles from the first drain read to
+``out_start``, and F + O = 6 stays within the 8 cycles that the limit leaves.
+The window length is what remains between the last fill write and the first
+drain read under that limit.
+
+The drain of a cube and the fill of the cube after next share a buffer, so
+the drain must read every word before the fill overwrites it. Take a cube
+with ``in_start`` at t = 0. Its drain reads pair p (input words 2p and
+2p + 1) at the bank in cycle 4,095 + 2p. The cube after next starts in cycle
+4,096 at the earliest. Its word 2p + 1 is on the port in cycle 4,097 + 2p,
+and after the port register, the fill register and the bank's port register
+pair p is written in cycle 4,100 + 2p at the earliest. Every word is thus read
+5 cycles before it can be overwritten, which leaves a margin of 4 cycles. Idle
+cycles between cubes and a fill write that waits for a drain read only move
+the write later.
+
+Every bank wrapper asserts that it sees at most one access per cycle. The
+buffer in the decode role sees the z former's reads in the load phase and the
+flip appliers after it, and the appliers are held off while the z former
+reads. That buffer keeps the decode role until the next cube is ready, which
+is at least 3 cycles after its drain has begun. By then every flip has been
+applied (the cube store asserts it at ``cube_ready``), so the drain never
+meets a flip. The buffer in the fill role sees fill writes and drain reads.
+Consecutive pairs go to consecutive banks, so each bank gets a fill write and
+a drain read at most once in 8 cycles. When the two meet on one bank, the
+drain reads first and the fill write goes in the next cycle, which is free on
+that bank.
 
 Cycle budget
 ------------
 
-The table gives the window budget. A pass takes 4,096 / ``LANES`` read
-steps. A pass ends at its barrier, when every lane buffer and
-read-modify-write pipe is empty, which costs at most 10 cycles after the last
-read (read, decode, lane buffer, two register stages across the field,
-arbiter, read-modify-write read and write, barrier detection and commit). The
-first pass carries the heaviest update load, which backs up in the lane
-buffers and the syndrome banks and stretches that pass by a tail.
+A pass reads its store in 4,096 / ``LANES`` steps, one per cycle unless the
+lanes stall. It ends at its barrier, which the sequencer sees 10 cycles after
+the last read step when nothing is left in flight (read, decode, write-back,
+the correction count, and two registers that watch every busy flag). A pass
+that corrects nothing therefore takes 4,096 / ``LANES`` + 10 cycles, 266 with
+16 lanes. The first pass carries the heaviest update load, which backs up in
+the lane buffers and the syndrome banks and stretches that pass by a tail.
+Each lane buffer holds the correction at its head and eight more behind it.
+It asks the sequencer to stall the read steps once it holds four, and the
+other five places take the lines already on their way.
+
+The z former reads the 256 words of each bank from the cycle of
+``cube_ready``, one cycle before ``zload_start``, and writes the last
+syndromes eight cycles after its last read. The load then ends and the first
+pass starts in window cycle 266. The table gives the window with 16 lanes as
+built and with 32 lanes as the alternative.
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 50 25 25
 
    * - phase
+     - 16 lanes, as built
      - 32 lanes
-     - 16 lanes
-   * - load (z formation, 256 reads of all four banks, and its pipeline)
-     - 262
-     - 262
+   * - load, until the first pass starts
+     - 266 (measured)
+     - 266
+   * - read steps and barrier, per pass
+     - 256 + 10 = 266
+     - 128 + 10 = 138
    * - passes
-     - 12 x 128 = 1,536
-     - 6 x 256 = 1,536
-   * - pass barriers, at most 10 cycles each
-     - 120
-     - 60
-   * - first-pass tail at 2e-3, 99.9th percentile
-     - 45
-     - 8
-   * - second-pass tail at 2e-3, 99.9th percentile
-     - 5
-     - 4
-   * - final flip drain and hand-over
+     - 6 x 266 = 1,596
+     - 12 x 138 = 1,656
+   * - first-pass tail at 2e-3
+     - 23 (largest measured)
+     - 45 (model, 99.9th percentile)
+   * - second-pass tail at 2e-3
+     - 0 (measured)
+     - 5 (model, 99.9th percentile)
+   * - last pass ends by window cycle
+     - 1,885
+     - 1,972
+   * - final flips, cut allowance and result
      - 30
      - 30
    * - total
-     - 1,998
-     - 1,900
+     - 1,915
+     - 2,002
    * - margin within 2,044
-     - 46
-     - 144
+     - 129
+     - 42
 
-The first-pass tail comes from the reference model's queueing simulation
-(`Monte Carlo figures`_). It counts the cycles after the last read step until
-every lane buffer is empty, with four-entry lane buffers, round-robin
-arbitration, one read-modify-write per syndrome bank per cycle and one entry
-per flip queue per cycle. The second pass carries about an eighth of the
-first pass's load and adds a short tail of its own. Later passes correct about
-one line each, and their tails fall within the barrier allowance.
+The 16-lane figures come from the sustained workload (testbench run
+``+test=workload``, six cubes at 2,038 ppm). Its figures were
+``load_cycles`` 266, ``first_pass_cycles`` 289 and ``passes_end_cycle``
+1,872. The first pass took 271 to 289 cycles, a tail of 5 to 23 cycles, and
+the second pass added none. ``LAST_END`` gives the convergence cycle of a
+converged cube, so 1,872 is the latest convergence, that of a cube that
+converged with its sixth pass. Revision A still runs the passes after
+convergence, at 266 cycles each, and the latest sixth pass of the run ended in
+window cycle 555 + 5 x 266 = 1,885, which is the figure in the table.
+
+The 32-lane figures are estimates made before the RTL and have not been
+measured. Their tails come from the reference model's queueing simulation
+(`Monte Carlo figures`_), which at 16 lanes gives a tail of 8 cycles at the
+99.9th percentile where the built design showed up to 23, so the 32-lane
+margin is probably smaller than the table says.
 
 The final allowance covers the last pass's flips (a few at most at 2e-3, two
 cycles each), the cut allowance D of the cut rule and the hand-over of the
@@ -398,7 +499,7 @@ about 11,000 flops.
 
 Committed flips are applied one per bank every two cycles (a read and a write
 of the single-port bank). The first pass's 116 flips per bank take about 230
-cycles, which overlaps the next two passes.
+cycles, which overlaps the next pass with 16 lanes and the next two with 32.
 
 Monte Carlo figures
 -------------------
@@ -470,6 +571,13 @@ counts were 195 after 5, 9,727 after 6 and 78 after 7.
 At 32 lanes the flip queues are loaded as heavily as the syndrome banks (eight
 lanes of each step feed each queue), so the budget takes the tail with both.
 
+The built update network drains the lane buffers more slowly than this
+model. The model lets a lane buffer retire one correction per cycle, while
+the network registers requests and grants on their way across the field, so
+a lane gets at most one grant of each kind every three cycles. At 16 lanes the
+sustained workload measured first-pass tails of up to 23 cycles against the
+model's 99.9th percentile of 8. The budget takes the measured figure.
+
 Decoding rules
 ==============
 
@@ -477,9 +585,10 @@ Passes
 ------
 
 The window runs passes p = 0 to P - 1 along axis p mod 3 (x, y, z, x, ...),
-where P = min(``PASS_LIMIT``, 3 x ``LANES`` / 8) and ``PASS_LIMIT`` is sampled
-in window cycle 0. The first pass starts when the z load is done and the copy
-of the cube's x and y syndromes is complete.
+where P = min(``PASS_LIMIT``, 3 x ``LANES`` / 8) and ``PASS_LIMIT`` is the
+value that the core holds in the cycle of ``cube_ready``, taken on the edge
+that starts window cycle 0. The first pass starts when the z load is done and
+the copy of the cube's x and y syndromes is complete.
 
 In a pass every line of the axis is decoded once, from its syndrome as it
 stood at the start of the pass. A pass never changes a syndrome of its own
@@ -492,6 +601,25 @@ there. Results therefore never depend on stalls.
 
 In the final pass, when it is a z pass, the updates to the x and y stores are
 dropped, because the copy of the next cube may be writing them.
+
+The copy of the next cube may write the x and y stores while ``xy_free`` is
+1. It is 1 from reset and falls in the cycle of ``copy_ack``, which is the
+first cycle of the first pass (the cycle after the one that ``LAST_TIMING``
+reports), or the cycle in which it would start with ``PASS_LIMIT`` = 0. It
+rises again in these cycles.
+
+- In the first cycle of a final pass that is a z pass.
+- In the cycle after the barrier of a final pass that is not a z pass.
+- Three cycles after a cut is decided. The cycle after the cut flushes the
+  lane buffers and the read-modify-write stages, and the stores are free in
+  the cycle after that. A cut in a final z pass therefore takes ``xy_free``
+  low for those two cycles.
+
+With ``PASS_LIMIT`` = 0, ``xy_free`` is low only in the cycle of
+``copy_ack``. A window that ends while still in its load phase gives back a
+finished copy with a ``copy_ack`` in its last cycle, so that the copy of the
+next cube can start. It cannot happen in operation, since the load ends near
+window cycle 266.
 
 Commit rule
 -----------
@@ -511,10 +639,18 @@ pass that has not been committed early is cut as soon as
 
     left < 2 max_b (Q_b + U_b) + D.
 
-After that point the pass could never be committed in time. A cut drops the
+After that point the pass could never be committed in time. Q_b + U_b is
+the queue's occupancy, with the flip in its output register. A cut drops the
 uncommitted flips, stops the update network's writes and ends the passes of
 the window. A pass that reaches its barrier uncut is committed, and the rule
-guarantees that its flips are applied by the end of the window.
+guarantees that its flips are applied by the end of the window. With empty
+queues the rule cuts a pass that is still running in window cycle 2,033.
+
+The cut acts in two steps. In the cycle of the cut the read steps stop and
+the pass's state is cleared. In the next cycle every lane buffer, held
+request and read-modify-write stage is flushed, and each queue's tail moves
+back to its commit pointer, which also drops a flip that entered in the cycle
+of the cut.
 
 Because the rule counts the uncommitted flips, it also covers a pass that
 reaches its barrier late. Take a pass that would reach its barrier with 40
@@ -524,16 +660,22 @@ so the cube leaves with all of a pass's flips or none of them.
 
 D covers the pipeline between the counts and the last write.
 
-- The counts are registered and the comparison is registered, so the cut acts
-  two cycles after the state it judged. In those cycles left falls by two and
-  one bank can take two more flips (four cycles of application), which is six
-  cycles.
+- The occupancies are registered and the comparison is registered, so the
+  cut acts two cycles after the state it judged. In those cycles left falls
+  by two and one bank can take two more flips (four cycles of application),
+  which is six cycles.
 - After the barrier the commit pointer moves and the applier sees it, which is
   two cycles before the first committed flip is taken.
 - The last flip taken has its read and write still to do, which is two more
   cycles.
 - Two cycles are kept for the applier's phase (a flip is taken at most every
   other cycle).
+
+A pass that is still running in window cycle 2,042 is cut whatever its state,
+including one committed early. This cut is a backstop. The bound of the early
+commit is meant to keep such a pass from getting there, and no testbench run
+has reached it. If it did, the flips that the pass had already queued would
+still be applied while the pass did not count.
 
 Early commit
 ------------
@@ -545,16 +687,29 @@ committed at once if
 
     left >= 2 (max_b (Q_b + U_b) + R) + S + D,
 
-where R is the number of lines of the pass not yet read and S the number of
-read steps left. The right-hand side assumes that every unread line corrects
-into the fullest bank. From then on the pass's flips are committed as they
-enter, the appliers free entries, and the pass is never cut. If the condition
-does not hold, the lanes stay stalled and the cut rule ends the pass.
+where R counts the flips that the pass may still queue and S the read steps
+not yet issued. R is the number of lines whose corrections have not yet been
+counted (the lines of the steps not yet read and of the seven or so steps in the
+read and decode pipeline) plus the corrections already counted but not yet
+in a queue. The right-hand side assumes that every one of them corrects into
+the fullest bank. From then on the pass's flips are committed as they enter,
+the appliers free entries, and the pass is not cut by the rule above. If the
+condition does not hold, the lanes stay stalled and the cut rule ends the
+pass.
 
-For example, at 3.5e-3 with 32 lanes a bank's queue fills at about step 122
-of the first pass, with 192 lines and 6 steps left and left at about 1,650.
-The condition asks for 2 (176 + 192) + 6 + 12 = 754 cycles, so the pass is
-committed early and goes on at the pace of that bank's applier.
+For example, with 16 lanes, let a queue fill as step 230 of the first pass is
+issued in window cycle 520 (left = 1,523), as it can at 3.5e-3. S is 26, and
+R is about (256 - 223) x 16 = 528 lines plus a few corrections on their way to
+a queue. The condition asks for 2 (176 + 528) + 26 + 12 = 1,446 cycles, so
+the pass is committed early and goes on at the pace of that bank's applier.
+The testbench's high-BER run shows both outcomes. A cube with 1,000 errors
+filled a queue (peak 176), was committed early and completed all six passes.
+A cube with 1,400 errors fills its fullest queue about two thirds into the
+first pass, with well over a thousand lines not yet decoded, so the condition
+fails. Its lanes stayed stalled until the cut rule ended the first pass in
+window cycle 1,681 (left fell below 2 x 176 + 12 = 364 in window cycle 1,680,
+and the registered comparison acts one cycle later). The cube left with no
+pass and the overrun flag.
 
 Convergence
 -----------
@@ -593,7 +748,7 @@ The window's result is given with its last cycle.
 The cube leaves with exactly the flips of its completed passes. The reference
 model gives the output for any number of completed passes.
 
-Examples at 32 lanes (P = 12).
+Examples with 16 lanes (P = 6).
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +761,7 @@ Examples at 32 lanes (P = 12).
      - recent
      - corrections
    * - corrections 461, 52, 0, 0, 0: converged after 5 passes
-     - 12
+     - 6
      - 0
      - 1
      - 0
@@ -617,12 +772,12 @@ Examples at 32 lanes (P = 12).
      - 0
      - 1
      - 513
-   * - badly damaged cube, pass 11 cut, corrections in pass 10
-     - 10
+   * - badly damaged cube, pass 5 cut, corrections in pass 4
+     - 4
      - 1
      - 0
      - 1
-     - sum of passes 1 to 10
+     - sum of passes 1 to 4
    * - first pass cut
      - 0
      - 1
@@ -644,7 +799,10 @@ Reference model
 ---------------
 
 The reference model (``model/fec3d_model.py``) follows these rules without
-timing. It encodes random cubes, adds errors at a given bit-error ratio, and
+timing. It therefore does not apply the cut rule or the early commit and
+cannot tell how many passes a cube completes. The testbench takes that count
+from ``out_passes`` and checks the output against the model at it. The model
+encodes random cubes, adds errors at a given bit-error ratio, and
 decodes a cube for any number of completed passes, with the result fields
 above. Its command line writes cube files into a folder that the caller
 names, with one 128-bit port word as 32 hex digits a line in port order.
@@ -680,17 +838,38 @@ crosses from ``pclk`` to ``clk`` by a request and acknowledge handshake, and
 events and results cross back through Gray-coded counts and a held result
 word.
 
-The core tree has four clock gates behind a wrapper (ICG, SE on ``scan_en``):
-the lanes, the update network and flip queues, the z former, and the output
-stage. The wrapper ORs its domain's reset into the enable, because
-synchronous resets would otherwise never reach flops behind a closed gate.
+Clock gates
+-----------
+
+Four unit gates on ``clk`` close whole units while they are idle: the lanes,
+the update network with the flip queues, the z former's data registers, and
+the output registers. Below them, every flip-queue entry, every lane-buffer
+entry (the head and the eight entries behind it) and two registers of each
+syndrome bank (the lane read register and the forwarding register) load
+through a gate of their own, in a gated register. The flip-queue and
+lane-buffer gates sit under the update network's gate, and the syndrome-bank
+gates are on ``clk``. With 16 lanes that makes 876 gates (4 + 4 x 176 +
+16 x 9 + 12 x 2), and 1,020 with 32 lanes.
+
+A register that loads through its own gate needs no hold multiplexer, and
+those multiplexers made up much of the core (`Lane count`_). A gated
+register has no reset. Its gate is open during reset, so it simply loads its
+input then, and every reader of such a register has a valid flag that the
+reset clears.
+
+Every gate is behind one wrapper (an ICG with SE on ``scan_en``) that ORs its
+domain's reset into the enable, because synchronous resets would otherwise
+never reach flops behind a closed gate.
+
+Resets
+------
 
 Both reset inputs are asserted asynchronously and synchronised in each
 domain. Inside, every reset is synchronous and active high, because ASAP7
-scan flops have no asynchronous reset. Each reset also reaches the far side of
-every crossing that touches its domain, through that side's own synchroniser,
-and the far side is kept cleared until the near side's reset value has passed
-through.
+scan flops have no asynchronous reset. Each reset input has a synchroniser on
+each clock, so each reset also clears the far side of every crossing that
+touches its domain, and the far side is kept cleared until the near side's
+reset value has passed through.
 
 .. list-table::
    :header-rows: 1
@@ -703,15 +882,17 @@ through.
      - The whole core, with the cubes in flight (a cube being drained stops
        with ``out_valid`` low), the counts on both sides of their crossings
        and the last result. ``CORE_READY`` is 0 while it lasts.
-     - ``CTRL``, ``IRQ_STATUS`` and ``IRQ_ENABLE``. The core's copy of
-       ``PASS_LIMIT`` is sent again when the core leaves reset, and
-       ``CTRL_BUSY`` stays 1 until it has arrived.
+     - ``CTRL``, ``IRQ_STATUS`` and ``IRQ_ENABLE``. The value of ``CTRL``
+       is sent to the core again after the reset, and ``CTRL_BUSY`` stays 1
+       until it has arrived.
    * - ``presetn`` alone
      - Every APB register, ``irq``, and both sides of every crossing with
-       the counts and the last result. ``pready`` is 0 while it lasts.
-     - The decoding of cubes. The reset value of ``PASS_LIMIT`` is sent to
-       the core after the reset and applies from the first window that
-       starts after it has arrived.
+       the counts and the last result. The core's ``PASS_LIMIT`` returns to
+       its reset value, on the 4th ``clk`` edge after ``presetn`` falls.
+       ``pready`` is 0 while the reset lasts.
+     - The decoding of cubes. A window that has started keeps the
+       ``PASS_LIMIT`` it sampled, and later windows take the reset value.
+       The reset value is sent to the core again after the reset.
    * - both
      - Everything.
      -
@@ -721,14 +902,35 @@ accepts a transfer while the logic behind it is in reset. The input port
 ignores ``in_valid`` and ``in_start`` while the core is in reset, and the APB
 holds ``pready`` low while the APB domain is in reset.
 
-Each reset's minimum length covers its own domain's synchroniser, the reset
-pipeline and two more edges for the gated flops, and the synchroniser of the
-other clock that clears the far side of the crossings, which runs on the
-slower ``pclk`` for a core reset.
+Each reset input must be held low for at least 60 ns (6 ``pclk`` periods),
+whether it is asserted alone or together with the other. On each clock a
+reset passes a two-stage synchroniser and a two-edge reset pipeline, and two
+more edges are kept for the flops behind clock gates and for the far side of
+the crossings, so six edges of each clock must see it. Each reset reaches
+both domains, so the slower ``pclk`` sets the length. Six ``pclk`` edges span
+5 x 10 ns, and one more period covers the reset's phase against the edges, the
+synchroniser's metastability window and the skew between the two
+synchronisers, which gives 60 ns.
 
-**Minimum reset lengths (rst_n, presetn, both) and the edge after which each
-domain accepts transfers again: figures from the control design, to be
-entered here.**
+After the release each domain accepts transfers from a fixed edge. Edges are
+counted from the first one after the reset input rises. When the input rises
+inside the metastability window of that edge, everything below can move one
+edge later.
+
+- Core. An ``in_start`` sampled at the 5th ``clk`` edge after ``rst_n``
+  rises, or at any later edge, begins a cube. One sampled at the 4th edge or
+  earlier is ignored. The synchronised reset falls after the 4th edge, and
+  the port's own flag drops a word that was sampled while the reset was
+  still high.
+- APB. ``pready`` is 0 until the 4th ``pclk`` edge after ``presetn`` rises
+  and 1 from then on. An access whose setup phase is sampled at the 4th edge
+  completes at the 5th without a wait state, and an access that started
+  earlier waits until then.
+
+For example, with ``rst_n`` rising 0.2 ns before a ``clk`` edge, that edge is
+the first, the core's reset falls after the 4th edge, and a cube whose
+``in_start`` is on the port in the cycle between the 4th and 5th edges is
+taken.
 
 The fec3d interface document gives the outcome of a reset during each kind
 of crossing transfer (section Requests that meet).
@@ -749,20 +951,21 @@ Floorplan
 The outline is a 1.6:1 rectangle, long side east-west, at 56% starting
 utilisation counting macros and synthesised cells. The macros take
 28,524 um^2 (eight of 33.25 x 84 um, two of 16.72 x 84 um and twelve of
-8.36 x 33.6 um). With about 17,000 um^2 of cells, flip queues included, the
-core is (28,524 + 17,000) / 0.56 = 81,300 um^2, or about 360 x 225 um. The
-cell area is an estimate until the first synthesis fixes it.
+8.36 x 33.6 um). The first synthesis at 16 lanes (run 2) gave about
+13,600 um^2 of cells, so the core is (28,524 + 13,600) / 0.56 = 75,200 um^2,
+348.192 x 216.000 um, and the die with its 2.16 um margin is
+352.512 x 220.320 um.
 
 Data flows from west to east.
 
 - The west strip holds the input stage and the two arriving-syndrome macros,
   with their pins facing the input logic.
-- The cube field runs from about x = 45 um to 235 um in four columns, one per
-  bank index, 47.5 um apart. Buffer 0 lies along the north edge and buffer 1
+- The cube field runs from about x = 44 um to 230 um in four columns, one per
+  bank index, 46.5 um apart. Buffer 0 lies along the north edge and buffer 1
   along the south edge. Each 256x256 macro has its signal pins on its west
-  edge (M4), so each faces a 14 um channel that holds its bank-port logic and
+  edge (M4), so each faces a 13 um channel that holds its bank-port logic and
   flip read-modify-write.
-- The band between the two macro rows, 225 - 2 x 84 = 57 um less the macro
+- The band between the two macro rows, 216 - 2 x 84 = 48 um less the macro
   halos, holds the z former and the flip appliers around the thermal
   keep-out.
 - The decode field, east of the cube field, holds the twelve decode-syndrome
@@ -774,11 +977,11 @@ Data flows from west to east.
 
 The chip's thermal sensor takes a 24 x 24 um placement keep-out with an M1 to
 M4 blockage, centred at 35% of the width from the west edge and at mid-height,
-which is about (126, 113) um. It falls into the band between the macro rows,
+which is about (123, 110) um. It falls into the band between the macro rows,
 inside the second bank column.
 
 Pins are placed by edge: the input port on the west edge (130 pins over
-225 um), the output port on the east edge (135 pins), the APB port, ``irq``,
+220 um), the output port on the east edge (135 pins), the APB port, ``irq``,
 ``pclk`` and ``presetn`` on the north edge, and ``clk``, ``rst_n`` and the scan
 ports at the centre of the south edge.
 
@@ -803,8 +1006,8 @@ Estimates
 The three SRAM types have typical views only. Their timing carries a 10%
 derate, and every figure that rests on them is an estimate. That covers the
 macro read and setup times above, the read-modify-write budgets, and every
-slack or path delay that ends at or starts from a macro pin. Cell counts and
-cell area before the first synthesis are estimates too.
+slack or path delay that ends at or starts from a macro pin. The 32-lane
+column of the cycle budget is an estimate from the reference model.
 
 Revision B
 ==========
@@ -818,9 +1021,9 @@ chains. Revision B reads 0x0B in the revision field of ``ID``.
 Idle stop. Once a cube has converged, revision B stops the passes and closes
 the lane and queue clock gates until the next window. The skipped passes count
 as completed, so the output, the sideband, the interrupt and every register
-but ``ID`` and ``UNCONVERGED`` are the same as in revision A. The convergence signals (the three-pass
-correction history and queues empty) already exist in revision A, so the ECO
-adds only the stop and the gate enables.
+but ``ID`` and ``UNCONVERGED`` are the same as in revision A. The convergence
+signals (the three-pass correction history and queues empty) already exist in
+revision A, so the ECO adds only the stop and the gate enables.
 
 Unconverged count. Revision B counts, in ``UNCONVERGED``, the cubes whose last
 three completed passes made a correction (``RECENT`` set), saturating at 255.
