@@ -147,10 +147,10 @@ failing case yet, the row says that it is open and why.
        clocks.
      - ``+test=reset_cdc`` (each reset and both in each cycle of a crossing
        transfer) and ``+test=resets`` show no false event after a reset of
-       80 ns. The failing case is open: in the testbench resets of 20 to
-       60 ns all passed, so it cannot show a reset that is too short. A unit
-       test of the decoder core, outside the testbench, showed a 5 ns core
-       reset failing.
+       the minimum 60 ns. The failing case is open: in the testbench resets
+       of 20 to 60 ns all passed, so it cannot show a reset that is too
+       short. A unit test of the control block, outside the testbench,
+       showed a 5 ns core reset failing.
    * - S4
      - Revision B's count was prepared as one more interrupt source. A cube
        with corrections in its last three passes would then raise ``irq``,

@@ -50,6 +50,8 @@ module fec3d_output_monitor (
   bit last_recent;
   int last_corrections;
   int last_limit;
+  int last_converged_after;
+  int last_quiet_from;
   bit last_had_overrun;
   int recent_cubes;
   int cubes_since_reset;
@@ -86,6 +88,8 @@ module fec3d_output_monitor (
     last_recent = 1'b0;
     last_corrections = 0;
     last_limit = 0;
+    last_converged_after = NOT_CONVERGED;
+    last_quiet_from = 0;
     last_had_overrun = 1'b0;
     recent_cubes = 0;
     cubes_since_reset = 0;
@@ -186,6 +190,11 @@ module fec3d_output_monitor (
     error_bits += current.errors;
     last_passes = passes;
     last_limit = limit;
+    last_converged_after = current.converged_after;
+    last_quiet_from = MOST_PASSES;
+    while (last_quiet_from > 0 && current.corrections[last_quiet_from - 1] == 0) begin
+      last_quiet_from--;
+    end
     last_overrun = passes < limit;
     last_had_overrun = last_had_overrun || passes < limit;
     last_converged = current.converged_after <= passes;

@@ -22,8 +22,8 @@ module fec3d_tb;
 
   // The specification's minimum reset lengths, and the edge of each clock after the reset
   // input rises after which its domain accepts transfers (counted from 1)
-  localparam real CORE_RESET_MIN_NS = 80.0;
-  localparam real APB_RESET_MIN_NS = 80.0;
+  localparam real CORE_RESET_MIN_NS = 60.0;
+  localparam real APB_RESET_MIN_NS = 60.0;
   localparam int CORE_ACCEPT_EDGE = 4;
   localparam int APB_ACCEPT_EDGE = 4;
   localparam int NEVER_REACHED = 2047;
@@ -93,13 +93,21 @@ module fec3d_tb;
     .scan_out    (scan_out)
   );
 
+  // the driver's port, with an in_start forced in while the core must ignore it
+  logic driven_valid;
+  logic driven_start;
+  bit in_start_ignored;
+
   fec3d_input_driver driver (
     .clk      (clk),
     .edges    (edges),
-    .in_valid (in_valid),
-    .in_start (in_start),
+    .in_valid (driven_valid),
+    .in_start (driven_start),
     .in_data  (in_data)
   );
+
+  assign in_valid = driven_valid || in_start_ignored;
+  assign in_start = driven_start || in_start_ignored;
 
   fec3d_output_monitor monitor (
     .clk         (clk),
@@ -147,6 +155,7 @@ module fec3d_tb;
 
   initial begin
     edges = 0;
+    in_start_ignored = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 32'd0;
@@ -417,6 +426,7 @@ module fec3d_tb;
         (monitor.last_limit > 0 && load == NEVER_REACHED)) begin
       bench_log::error($sformatf("%s: phases out of order: load %0d, first pass end %0d, last pass end %0d", where, load, first_end, passes_end));
     end
+    check_timing_fields(where, load, first_end, passes_end);
     $display("cube %0d registers: load %0d, first pass end %0d, passes end %0d, queue peak %0d",
              monitor.cubes_out, load, first_end, passes_end, peak);
     if (load > load_cycles_most) begin
@@ -430,6 +440,43 @@ module fec3d_tb;
     end
     if (peak > queue_peak_most) begin
       queue_peak_most = peak;
+    end
+  endtask
+
+  // LAST_TIMING and LAST_END against their definitions. The first pass starts when the
+  // z load ends, in window cycle 266 at the earliest, and a pass takes 4,096 / LANES read
+  // steps and 10 more cycles to its barrier, exactly that when it corrects nothing. A
+  // cube that converged reached its first barrier and ends at the barrier of the pass
+  // after which the reference converged; one cut in its first pass never reached it.
+  task automatic check_timing_fields(string where, int load, int first_end, int passes_end);
+    int pass_cycles;
+    int ending_pass;
+    bit wrong;
+    pass_cycles = 4096 / lanes + 10;
+    ending_pass = monitor.last_converged ? monitor.last_converged_after : monitor.last_passes;
+    wrong = 1'b0;
+    if (monitor.last_limit > 0) begin
+      wrong |= load < 266;
+      if (monitor.last_passes == 0) begin
+        wrong |= first_end != NEVER_REACHED || passes_end == NEVER_REACHED || passes_end <= load;
+      end else begin
+        wrong |= first_end == NEVER_REACHED || first_end < load + pass_cycles;
+        wrong |= passes_end == NEVER_REACHED || passes_end < first_end + (ending_pass - 1) * pass_cycles;
+        if (monitor.last_quiet_from == 0) begin
+          wrong |= first_end != load + pass_cycles;
+        end
+        if (!monitor.last_overrun && monitor.last_quiet_from <= 1) begin
+          wrong |= passes_end != first_end + (ending_pass - 1) * pass_cycles;
+        end
+        if (monitor.last_overrun) begin
+          wrong |= passes_end <= first_end + (ending_pass - 1) * pass_cycles;
+        end
+      end
+    end
+    if (wrong) begin
+      bench_log::error($sformatf("%s: LAST_TIMING load %0d, first pass end %0d, LAST_END %0d; %0d of %0d passes, converged after %0d, passes from %0d corrected nothing",
+                                 where, load, first_end, passes_end, monitor.last_passes, monitor.last_limit, monitor.last_converged_after,
+                                 monitor.last_quiet_from + 1));
     end
   endtask
 
@@ -763,6 +810,54 @@ module fec3d_tb;
     end
   endfunction
 
+  // An error that only a later pass along axis can correct: a square of four errors in a
+  // plane across axis, whose other lines all hold two of them, and on each of the four
+  // axis-lines one more error that a crossing pass corrects first. The next pass along axis
+  // then finds each line with a single error, but only if the crossing updates reached
+  // those lines' syndromes, and a line that missed its update miscorrects. Square k uses
+  // lines k and k + 32 (every bank and slot once over k) and planes 2k and 2k + 1.
+  function automatic void add_held_square(reference_cube cube, int axis, int k);
+    int along;
+    int extra[4];
+    int across[2];
+    int plane[2];
+    int picked;
+    bit taken[SIDE];
+    int value;
+    foreach (taken[index]) begin
+      taken[index] = 1'b0;
+    end
+    along = random.below(SIDE);
+    taken[along] = 1'b1;
+    picked = 0;
+    while (picked < 4) begin
+      value = random.below(SIDE);
+      if (!taken[value]) begin
+        taken[value] = 1'b1;
+        extra[picked] = value;
+        picked++;
+      end
+    end
+    across = '{k, k + 32};
+    plane = '{2 * k, 2 * k + 1};
+    for (int line = 0; line < 4; line++) begin
+      for (int error = 0; error < 2; error++) begin
+        held_square_flip(cube, axis, error == 0 ? along : extra[line], across[line % 2], plane[line / 2]);
+      end
+    end
+  endfunction
+
+  // along is the coordinate on axis; across and plane are the two others in x, y, z order
+  function automatic void held_square_flip(reference_cube cube, int axis, int along, int across, int plane);
+    if (axis == 0) begin
+      cube.flip(along, across, plane);
+    end else if (axis == 1) begin
+      cube.flip(across, along, plane);
+    end else begin
+      cube.flip(across, plane, along);
+    end
+  endfunction
+
   task automatic run_rmw_same_entry();
     reference_cube cube;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
@@ -778,9 +873,18 @@ module fec3d_tb;
           cube.decode();
           send_cube(cube, 0);
         end
+        for (int axis = 0; axis < 3; axis++) begin
+          cube = new(.cube_name($sformatf("held_squares_axis%0d", axis)));
+          cube.encode(random, 1'b0);
+          for (int k = 0; k < 32; k++) begin
+            add_held_square(cube, axis, k);
+          end
+          cube.decode();
+          send_cube(cube, 0);
+        end
         driver.idle(1);
       end
-      follow_cubes(2);
+      follow_cubes(5);
     join
     wait_drained();
   endtask
@@ -1072,8 +1176,10 @@ module fec3d_tb;
     framing_expected = 0;
   endfunction
 
-  // Core reset at its minimum length while the driver goes on. The cube being sent ends so
-  // that the next in_start falls into the first cycle in which the core accepts again.
+  // Core reset at its minimum length while the driver goes on. The cube being sent ends
+  // with an in_start on the port at the last edge that the core still ignores, so that a
+  // cube taken there would make the next in_start a framing error, and the next cube's
+  // in_start falls on the first edge at which the core accepts again.
   task automatic core_reset_to_accept();
     rst_n = 1'b0;
     #(CORE_RESET_MIN_NS);
@@ -1083,24 +1189,42 @@ module fec3d_tb;
     repeat (CORE_ACCEPT_EDGE - 1) @(posedge clk);
     #1ps;
     driver.stop = 1'b1;
+    @(negedge clk);
+    in_start_ignored = 1'b1;
     @(posedge clk);
     #1ps;
     driver.stop = 1'b0;
+    in_start_ignored = 1'b0;
   endtask
 
-  // APB reset released on a pclk edge, with a read whose setup phase falls into the first
-  // cycle in which the APB domain accepts again; it must meet no wait state
+  // APB reset released just after a pclk edge, with a read whose setup phase is sampled at
+  // the edge from which the APB domain accepts again; it must complete at the next edge
+  // without a wait state. pready must be 0 as sampled up to that edge and 1 after it.
   task automatic apb_reset_release_with_read();
     bit [31:0] data;
     bit error;
     int waited;
+    longint release_edge;
     @(posedge pclk);
     #1ps;
     presetn = 1'b1;
-    repeat (APB_ACCEPT_EDGE) @(posedge pclk);
-    apb.transfer(1'b0, ADDRESS_ID, 32'd0, 4'd0, data, error, waited);
-    if (data !== {16'hFEC3, 8'(revision), 8'(lanes)} || error !== 1'b0 || waited != 0) begin
-      bench_log::error($sformatf("read of ID in the first accepted APB cycle: %h, pslverr %b, %0d wait states", data, error, waited));
+    release_edge = apb.edges;
+    fork
+      begin
+        repeat (APB_ACCEPT_EDGE - 1) @(posedge pclk);
+        apb.transfer(1'b0, ADDRESS_ID, 32'd0, 4'd0, data, error, waited);
+      end
+      for (int edge_index = 1; edge_index <= APB_ACCEPT_EDGE + 1; edge_index++) begin
+        @(posedge pclk);
+        #1ps;
+        if (apb.sampled_pready !== (edge_index > APB_ACCEPT_EDGE)) begin
+          bench_log::error($sformatf("pready %b at pclk edge %0d after presetn rose", apb.sampled_pready, edge_index));
+        end
+      end
+    join
+    if (data !== {16'hFEC3, 8'(revision), 8'(lanes)} || error !== 1'b0 || waited != 0 || apb.completed_edge != release_edge + APB_ACCEPT_EDGE + 1) begin
+      bench_log::error($sformatf("read of ID set up at the accepting edge: %h, pslverr %b, %0d wait states, completed at edge %0d after presetn rose",
+                                 data, error, waited, apb.completed_edge - release_edge));
     end
   endtask
 
@@ -1245,7 +1369,7 @@ module fec3d_tb;
       "burst": edge_limit = 24000;
       "converge_late": edge_limit = 20000;
       "framing": edge_limit = 30000;
-      "rmw_same_entry": edge_limit = 16000;
+      "rmw_same_entry": edge_limit = 22000;
       "apb": edge_limit = 40000;
       "resets": edge_limit = 45000;
       "reset_cdc": edge_limit = 80000;
