@@ -18,5 +18,9 @@ run_layout = $(PIN) $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) 
 # run_picture SCRIPT LOG
 run_picture = QT_QPA_PLATFORM=offscreen $(PIN) $(PICTURE_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
 
+# four-state simulation: SIM_4STATE_CMD TOP, FILES, LOG
+SIM_4STATE_TOOL := poppy
+SIM_4STATE_CMD = $(SIM_4STATE_TOOL) sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+
 # version lines for the build record
 tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(PICTURE_TOOL) -version; } 2>&1
