@@ -1,6 +1,7 @@
 # fec3d implementation flow: synthesis, floorplan, power grid, placement
 #
 #   make synth | floorplan | pdn | place | report | picture | early | clock
+#        route | detail | final | gds | routed-picture
 #
 # Each stage keeps a database and a DEF under build/fec3d/STAGE/ and a stamp that
 # holds the hash of its inputs. A stage runs again only when that hash changes,
@@ -15,6 +16,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/$(DESIGN)
 
 include tools/tools.mk
+include tools/finish.mk
 
 # sources
 RTL_FILES ?= rtl/fec3d_pkg.sv $(filter-out rtl/fec3d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -32,7 +34,12 @@ SLOW_LIBS := $(foreach vt,$(VT_TAGS), \
   $(LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB)/$(m).lib)
-MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+# The syndrome bank's view leaves its pin edge out of its M4 obstruction,
+# and the router then runs wires between the pins and the supply stripes'
+# ends. Its run-time copy is obstructed over the whole width, as the other
+# SRAM views are.
+REGFILE_LEF := $(BUILD)/lef/fakeregfile_128x64.lef
+MACRO_LEFS := $(foreach m,$(filter-out fakeregfile_128x64,$(MACROS)),$(PLATFORM_DIR)/lef/$(m).lef) $(REGFILE_LEF)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach t,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
 
@@ -49,15 +56,20 @@ export RUNS_DIR := runs
 FLOW_LIBRARY := flow/setup.tcl flow/lib.tcl
 
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC)
+FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) $(REGFILE_LEF)
 PDN_INPUTS := $(FLOW_LIBRARY) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl $(SDC_FUNC)
 REPORT_INPUTS := $(FLOW_LIBRARY) flow/report.tcl $(SDC_FUNC)
-PICTURE_INPUTS := flow/picture.tcl
+PICTURE_INPUTS := flow/picture.tcl tools/finish.mk
 CLOCK_INPUTS := $(FLOW_LIBRARY) flow/clock.tcl $(SDC_FUNC)
+ROUTE_INPUTS := $(FLOW_LIBRARY) flow/route.tcl $(SDC_FUNC)
+DETAIL_INPUTS := $(FLOW_LIBRARY) flow/detail.tcl $(SDC_FUNC)
+FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
+GDS_INPUTS := tools/finish.mk
 
-.PHONY: all synth floorplan pdn place report picture early clock clean check-floorplan ci FORCE
-all: report picture
+.PHONY: all synth floorplan pdn place report picture early clock route detail final gds routed-picture
+.PHONY: clean check-floorplan ci FORCE
+all: report picture gds routed-picture
 
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
@@ -66,6 +78,11 @@ place: $(BUILD)/place.stamp
 report: $(BUILD)/report.stamp
 picture: $(BUILD)/picture.stamp
 clock: $(BUILD)/clock.stamp
+route: $(BUILD)/route.stamp
+detail: $(BUILD)/detail.stamp
+final: $(BUILD)/final.stamp
+gds: $(BUILD)/gds.stamp
+routed-picture: $(BUILD)/routed-picture.stamp
 
 # The DEF for the early constraint check
 early: place
@@ -92,7 +109,12 @@ endef
 $(BUILD)/synth.stamp: FORCE
 	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD)/synth/$(DESIGN).v,$(call run_synth,$(BUILD)/synth/synth.log))
 
-$(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
+$(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(dir $@)
+	sed '/^  OBS/,/^  END/ s/RECT 0.1 0 8.260 33.600/RECT 0 0 8.360 33.600/' $< > $@
+	! grep -q 'RECT 0.1 0 8.260' $@
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp $(REGFILE_LEF) FORCE
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS) $<,$(BUILD)/floorplan/floorplan.odb,$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log))
 
 $(BUILD)/pdn.stamp: $(BUILD)/floorplan.stamp FORCE
@@ -105,15 +127,43 @@ $(BUILD)/report.stamp: $(BUILD)/place.stamp FORCE
 	$(call stage,report,$(REPORT_INPUTS) $<,$(BUILD)/report/timing.txt,$(call run_layout,flow/report.tcl,$(BUILD)/report/report.log))
 
 $(BUILD)/picture.stamp: $(BUILD)/place.stamp FORCE
-	$(call stage,picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_placed.png,$(call run_picture,flow/picture.tcl,$(BUILD)/picture/picture.log))
+	$(call stage,picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_placed.png,PICTURE_FILE=$(BUILD)/picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/picture/picture.log) && $(call scale_picture,$(BUILD)/picture/full.png,$(RUNS_DIR)/$(DESIGN)_placed.png,$(BUILD)/picture/picture.log))
 
 $(BUILD)/clock.stamp: $(BUILD)/place.stamp FORCE
 	$(call stage,clock,$(CLOCK_INPUTS) $<,$(BUILD)/clock/clock.odb,$(call run_layout,flow/clock.tcl,$(BUILD)/clock/clock.log))
+
+# Global routing stops the flow where it overflows.
+$(BUILD)/route.stamp: $(BUILD)/clock.stamp FORCE
+	$(call stage,route,$(ROUTE_INPUTS) $<,$(BUILD)/route/routed.odb,$(call run_layout,flow/route.tcl,$(BUILD)/route/route.log))
+
+$(BUILD)/detail.stamp: $(BUILD)/route.stamp FORCE
+	$(call stage,detail,$(DETAIL_INPUTS) $<,$(BUILD)/detail/routed.odb,$(call run_layout,flow/detail.tcl,$(BUILD)/detail/detail.log))
+
+$(BUILD)/final.stamp: $(BUILD)/detail.stamp FORCE
+	$(call stage,final,$(FINAL_INPUTS) $<,$(BUILD)/final/$(DESIGN).def,$(call run_layout,flow/final.tcl,$(BUILD)/final/final.log))
+
+# layout merged with the cells' GDS; the SRAM views have none
+$(BUILD)/gds.stamp: $(BUILD)/final.stamp FORCE
+	$(call stage,gds,$(GDS_INPUTS) $<,$(BUILD)/final/$(DESIGN).gds,$(call run_gds,$(BUILD)/final,$(BUILD)/gds/gds.log))
+
+$(BUILD)/routed-picture.stamp: $(BUILD)/final.stamp FORCE
+	$(call stage,routed-picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_routed.png,PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_ROUTES=1 PICTURE_FILE=$(BUILD)/routed-picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/routed-picture/picture.log) && $(call scale_picture,$(BUILD)/routed-picture/full.png,$(RUNS_DIR)/$(DESIGN)_routed.png,$(BUILD)/routed-picture/picture.log))
 
 # floorplan and scan targets on the placed design
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --outline $(BUILD)/floorplan/outline.txt --settings flow/setup.tcl
+
+# four-state check: no control output unknown after both resets
+XCHECK_FILES := $(RTL_FILES) $(wildcard rtl/models/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv tests/xcheck/fec3d_xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@$(call SIM_4STATE_CMD,fec3d_xcheck_tb,$(XCHECK_FILES),$(BUILD)/xcheck/xcheck.log) \
+	  && tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx 'XCHECK PASS' \
+	  && echo "xcheck: passed, log in $(BUILD)/xcheck/xcheck.log" \
+	  || { tail -24 $(BUILD)/xcheck/xcheck.log; echo "xcheck: failed, log in $(BUILD)/xcheck/xcheck.log"; exit 1; }
 
 # the checks of every landing
 ci:

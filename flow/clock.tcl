@@ -7,28 +7,37 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
+set report_dir [stage_dir clock]
+
 # Trunks are routed on M5 and above, whose resistance is well under the
 # platform's clock wire value.
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
-  -sink_clustering_enable
-set_propagated_clock [all_clocks]
+# SRAMs off the tree until it is built
+set macro_pins [detach_macro_clocks clk]
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+write_lines $report_dir/macro_clocks.txt [hang_macro_clocks $macro_pins clk]
+repair_clock_nets
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_clock_nets
-repair_timing -setup
-repair_timing -hold
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-set report_dir [stage_dir clock]
+estimate_parasitics -placement
 report_clock_skew > $report_dir/skew.txt
-report_checks -path_delay max -digits 1 > $report_dir/setup.txt
-report_checks -path_delay min -digits 1 > $report_dir/hold.txt
+report_clock_latency > $report_dir/latency.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/hold.txt
+write_lines $report_dir/summary.txt [stage_summary]
+check_slvt_share
 
 save_stage clock clock

@@ -124,15 +124,17 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 2 -halo_width_y 2
 
 # pins by edge
-set input_ports [port_names {in_valid in_start in_data[*]}]
-set output_ports [port_names {out_valid out_start out_data[*] out_overrun out_passes[*]}]
-set apb_ports [port_names {pclk presetn paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*] prdata[*] pready pslverr irq}]
+set input_ports [port_names $input_port_patterns]
+set output_ports [port_names $output_port_patterns]
+set apb_ports [port_names [concat pclk presetn $apb_port_patterns]]
 set scan_inputs [port_names {scan_en test_mode scan_in[*]}]
 set scan_outputs [port_names {scan_out[*]}]
 set centre [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names $input_ports -region left:*
 set_io_pin_constraint -pin_names $output_ports -region right:*
-set_io_pin_constraint -pin_names $apb_ports -region top:*
+# APB pins along the north edge east of the cube field, where no macro
+# reaches the edge and their registers can stand beside them
+set_io_pin_constraint -pin_names $apb_ports -region top:[expr {0.66 * $die_width}]-[expr {$die_width - 5}]
 set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$centre - 4}]-[expr {$centre + 4}]
 set_io_pin_constraint -pin_names $scan_inputs -region bottom:5-[expr {$centre - 8}]
 set_io_pin_constraint -pin_names $scan_outputs -region bottom:[expr {$centre + 8}]-[expr {$die_width - 5}]

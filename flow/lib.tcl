@@ -175,3 +175,412 @@ proc cell_census {} {
   }
   return [list $counts $areas $thresholds]
 }
+
+# Port registers
+#
+# A port register is the flop that an input port feeds, or that drives an
+# output port, through repeaters alone. Such chains are placed beside their
+# pins and fixed before global placement, so the rest of the logic is
+# placed around them and the port paths stay short.
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {$direction eq "output" && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+    if {$direction eq "input" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Repeaters and registers behind an input port net, pin side first
+proc input_port_chain {net depth} {
+  set chain {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[cell_kind [$inst getMaster]] eq "flop"} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend chain $inst
+      }
+    } elseif {[is_repeater $inst] && $depth > 0} {
+      set output [signal_iterm $inst output]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set behind [input_port_chain [$output getNet] [expr {$depth - 1}]]
+      if {[llength $behind]} {
+        lappend chain $inst {*}$behind
+      }
+    }
+  }
+  return $chain
+}
+
+# Repeaters and the register in front of an output port net, pin side first
+proc output_port_chain {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[cell_kind [$inst getMaster]] eq "flop"} {
+      return [list $inst]
+    }
+    if {![is_repeater $inst] || $depth == 0} {
+      return {}
+    }
+    set input [signal_iterm $inst input]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set behind [output_port_chain [$input getNet] [expr {$depth - 1}]]
+    if {[llength $behind]} {
+      return [linsert $behind 0 $inst]
+    }
+    return {}
+  }
+  return {}
+}
+
+proc port_chain {bterm depth} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [input_port_chain $net $depth]
+  }
+  return [output_port_chain $net $depth]
+}
+
+# Free row space: for each row its box, orientation and the x intervals taken
+proc init_row_space {} {
+  set ::row_space {}
+  set rows_at {}
+  set row_height 0
+  set row_base ""
+  foreach row [[block] getRows] {
+    set bbox [$row getBBox]
+    dict set ::row_space $row [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] [$row getOrient] [[$row getSite] getWidth] {}]
+    dict lappend rows_at [$bbox yMin] $row
+    set row_height [$bbox dy]
+    if {$row_base eq "" || [$bbox yMin] < $row_base} {
+      set row_base [$bbox yMin]
+    }
+  }
+  set obstacles {}
+  foreach inst [[block] getInsts] {
+    if {![$inst isPlaced]} continue
+    lappend obstacles [$inst getBBox]
+  }
+  foreach blockage [[block] getBlockages] {
+    lappend obstacles [$blockage getBBox]
+  }
+  foreach bbox $obstacles {
+    set x0 [$bbox xMin]
+    set x1 [$bbox xMax]
+    set first [expr {max(0, ([$bbox yMin] - $row_base) / $row_height - 1)}]
+    set last [expr {([$bbox yMax] - $row_base) / $row_height + 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set y [expr {$row_base + $index * $row_height}]
+      if {![dict exists $rows_at $y]} continue
+      foreach row [dict get $rows_at $y] {
+        set space [dict get $::row_space $row]
+        lassign $space rx0 ry0 rx1 ry1
+        if {[$bbox yMax] <= $ry0 || [$bbox yMin] >= $ry1 || $x1 <= $rx0 || $x0 >= $rx1} continue
+        dict set ::row_space $row [lreplace $space 6 6 [concat [lindex $space 6] [list [list $x0 $x1]]]]
+      }
+    }
+  }
+}
+
+# Nearest free place in a row for a cell of width w to x: {x cost} or {}
+proc free_place_in_row {space width target_x} {
+  lassign $space rx0 ry0 rx1 ry1 orient site taken
+  set best {}
+  set start $rx0
+  foreach interval [concat [lsort -integer -index 0 $taken] [list [list $rx1 $rx1]]] {
+    lassign $interval t0 t1
+    set gap_x0 [expr {$rx0 + (($start - $rx0 + $site - 1) / $site) * $site}]
+    set gap_x1 [expr {$rx0 + (($t0 - $rx0) / $site) * $site - $width}]
+    if {$gap_x1 >= $gap_x0} {
+      set x [expr {$rx0 + (($target_x - $width / 2 - $rx0) / $site) * $site}]
+      set x [expr {max($gap_x0, min($gap_x1, $x))}]
+      set cost [expr {abs($x + $width / 2 - $target_x)}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $x $cost]
+      }
+    }
+    set start [expr {max($start, $t1)}]
+  }
+  return $best
+}
+
+# Place and fix an instance at the free site nearest to x y (database units)
+proc place_fixed_near {inst target_x target_y} {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  dict for {row space} $::row_space {
+    set row_y [expr {([lindex $space 1] + [lindex $space 3]) / 2}]
+    set dy [expr {abs($row_y - $target_y)}]
+    if {$best ne "" && $dy >= [lindex $best 2]} continue
+    set place [free_place_in_row $space $width $target_x]
+    if {$place eq ""} continue
+    set cost [expr {[lindex $place 1] + $dy}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $row [lindex $place 0] $cost]
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for [$inst getName]"
+  }
+  lassign $best row x cost
+  set space [dict get $::row_space $row]
+  $inst setOrient [lindex $space 4]
+  $inst setLocation $x [lindex $space 1]
+  $inst setPlacementStatus FIRM
+  dict set ::row_space $row [lreplace $space 6 6 [concat [lindex $space 6] [list [list $x [expr {$x + $width}]]]]]
+  return $cost
+}
+
+# Fix the register chain of each port beside its pin; returns lines for a report
+proc place_port_registers {patterns depth} {
+  init_row_space
+  set core [[block] getCoreArea]
+  set lines {}
+  set placed {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      set name [get_full_name $port]
+      set bterm [[block] findBTerm $name]
+      set chain [port_chain $bterm $depth]
+      if {![llength $chain]} continue
+      set pin [$bterm getBBox]
+      set target_x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+      set target_y [expr {max([$core yMin], min([$core yMax], ([$pin yMin] + [$pin yMax]) / 2))}]
+      set worst 0
+      foreach inst $chain {
+        if {[dict exists $placed $inst]} continue
+        dict set placed $inst 1
+        set worst [expr {max($worst, [place_fixed_near $inst $target_x $target_y])}]
+      }
+      lappend lines [format "%-16s %2d cells  within %6.2f um  %s" $name [llength $chain] [microns $worst] [[lindex $chain end] getName]]
+    }
+  }
+  return $lines
+}
+
+# Buffer each switching port that has none: data ports, not clocks or unused inputs
+proc buffer_remaining_ports {buffer_cell skip} {
+  set added {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact $skip $name] >= 0} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {[$bterm getIoType] eq "OUTPUT" && [string match TIE* [[$inst getMaster] getName]]} continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer_$tag -net_name port_net_$tag
+    lappend added $name
+  }
+  return $added
+}
+
+# Keep the buffer at each port through repair, which may otherwise take it out
+proc keep_port_buffers {skip} {
+  set kept 0
+  foreach bterm [[block] getBTerms] {
+    if {[lsearch -exact $skip [$bterm getName]] >= 0} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  return $kept
+}
+
+# Clock pins of macros
+#
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers. Their clock pins are taken off the clock net
+# before the tree is built and hung afterwards on the nearest ungated leaf
+# net of the register tree, so they are clocked with the registers.
+
+proc macro_clock_pins {clock_port} {
+  set net [[[block] findBTerm $clock_port] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc detach_macro_clocks {clock_port} {
+  set pins [macro_clock_pins $clock_port]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  return $pins
+}
+
+proc iterm_centre {iterm} {
+  set bbox [$iterm getBBox]
+  return [list [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+}
+
+# A clock net driven through buffers alone from the port, with a register behind it
+proc ungated_leaf_nets {clock_port} {
+  set leaves {}
+  set pending [list [[[block] findBTerm $clock_port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set kind [cell_kind $master]
+      if {$kind eq "flop"} {
+        incr registers
+      } elseif {$kind eq "buffer"} {
+        set output [signal_iterm $inst output]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The clock pins of each macro join the nearest leaf net that no other macro
+# has taken. A macro clock pin loads 25 fF, and a leaf net that took two
+# fakeregfiles' four pins reached 120 ps of slew.
+proc hang_macro_clocks {pins clock_port} {
+  set drivers {}
+  foreach net [ungated_leaf_nets $clock_port] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [list $net {*}[iterm_centre $iterm]]
+      }
+    }
+  }
+  set by_macro {}
+  foreach iterm $pins {
+    dict lappend by_macro [$iterm getInst] $iterm
+  }
+  if {[llength $drivers] < [dict size $by_macro]} {
+    error "[llength $drivers] ungated leaf nets on $clock_port for [dict size $by_macro] macros"
+  }
+  set taken {}
+  set lines {}
+  dict for {macro macro_pins} $by_macro {
+    lassign [iterm_centre [lindex $macro_pins 0]] x y
+    set best {}
+    foreach driver $drivers {
+      lassign $driver net dx dy
+      if {[dict exists $taken $net]} continue
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    dict set taken [lindex $best 0] 1
+    foreach iterm $macro_pins {
+      $iterm connect [lindex $best 0]
+    }
+    lappend lines [format "%s on %s, %.1f um" [$macro getName] [[lindex $best 0] getName] [microns [lindex $best 1]]]
+  }
+  return $lines
+}
+
+# Timing, cells, area and utilisation of the block as lines for a report
+proc stage_summary {} {
+  lassign [cell_census] counts areas thresholds
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set used 0.0
+  foreach kind {logic buffer flop clock_gate tap macro} {
+    if {[dict exists $areas $kind]} {
+      set used [expr {$used + [dict get $areas $kind]}]
+    }
+  }
+  set standard_cells [tcl::mathop::+ {*}[dict values $thresholds]]
+  set lines [list \
+    [format "setup WNS           %8.1f ps" [sta::worst_slack -max]] \
+    [format "setup TNS           %8.1f ps" [sta::total_negative_slack -max]] \
+    [format "hold WNS            %8.1f ps" [sta::worst_slack -min]] \
+    [format "hold TNS            %8.1f ps" [sta::total_negative_slack -min]] \
+    [format "core area           %8.1f um2" $core_area] \
+    [format "utilisation         %8.1f %%" [expr {100.0 * $used / $core_area}]] \
+    [format "standard cells      %8d" $standard_cells]]
+  foreach kind {flop clock_gate logic buffer tap fill macro} {
+    if {![dict exists $counts $kind]} continue
+    lappend lines [format "%-19s %8d cells %10.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
+  }
+  foreach tag {R L SL} {
+    set count [expr {[dict exists $thresholds $tag] ? [dict get $thresholds $tag] : 0}]
+    lappend lines [format "threshold %-9s %8d cells %6.1f %%" $tag $count [expr {100.0 * $count / $standard_cells}]]
+  }
+  return $lines
+}
+
+# Share of standard cells in SLVT, in percent
+proc slvt_share {} {
+  lassign [cell_census] counts areas thresholds
+  set standard_cells [tcl::mathop::+ {*}[dict values $thresholds]]
+  set slvt [expr {[dict exists $thresholds SL] ? [dict get $thresholds SL] : 0}]
+  return [expr {100.0 * $slvt / $standard_cells}]
+}
+
+# The specification allows SLVT on at most 35% of the cells.
+proc check_slvt_share {} {
+  set limit [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 35.0}]
+  set share [slvt_share]
+  if {$share > $limit} {
+    error [format "SLVT share %.1f%% is over %.1f%%" $share $limit]
+  }
+}
+
+# Run global_route with the given options. Returns {overflow excess}: tracks
+# over the layers' real capacity, and tracks over the capacity left after the
+# adjustment, which the detailed router may still use.
+proc global_route_with_overflow {args} {
+  tee -variable ::global_route_log [concat global_route $args]
+  set overflow 0
+  set excess 0
+  foreach line [split $::global_route_log \n] {
+    if {[regexp {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks; (.*)$} $line -> tracks rest]} {
+      set excess $tracks
+      if {![string match "all have free tracks*" $rest]} {
+        set overflow $tracks
+      }
+    } elseif {[regexp -nocase {overflow|congestion too high} $line] && ![regexp {^wrote |GRT-0752} $line]} {
+      puts "global route: $line"
+      set overflow [expr {max($overflow, 1)}]
+    }
+  }
+  return [list $overflow $excess]
+}

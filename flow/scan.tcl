@@ -237,7 +237,8 @@ proc stitch_scan_chains {chain_clocks first_stage_pattern report} {
   write_lines $report $lines
 }
 
-# Scan inputs and scan output ports that a net reaches, through buffers
+# Scan inputs and scan output ports that a net reaches, through buffers and
+# the inverter pairs that repair puts in
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -256,7 +257,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

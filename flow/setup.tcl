@@ -31,3 +31,29 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 # scan chains 0 to 30 on clk, 31 on pclk
 set chain_clocks [concat [lrepeat 31 clk] pclk]
 set first_stage_pattern *first_stage*
+
+# ports: clocks, buffers and the ports whose registers stand beside their pins
+set clock_ports {clk pclk}
+set port_buffer BUFx2_ASAP7_75t_R
+set input_port_patterns {in_valid in_start in_data[*]}
+set output_port_patterns {out_valid out_start out_data[*] out_overrun out_passes[*]}
+set apb_port_patterns {paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*] prdata[*] pready pslverr irq}
+
+# repair aims this far past the constraints on estimated wires (ps)
+set setup_margin 10
+set hold_margin 10
+
+# Clock trees: strong LVT buffers, skew bounded for the port registers (ps)
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_sink_slew 60
+
+# global routing capacity kept back on each signal layer
+set routing_adjustment 0.25
+
+# fill and the cells that the netlist leaves out
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+# worst setup slack on global routes from which detailed routing starts (ps)
+set route_setup_limit -35
