@@ -1,0 +1,69 @@
+# Checks of the final netlist: scan shift simulation and equivalence with the
+# RTL. Neither target rebuilds the flow; both fail when the final netlist is
+# missing. Outputs go to $(BUILD)/verify.
+
+VERIFY_DIR = $(BUILD)/verify
+FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
+SCAN_CHAINS = $(BUILD)/place/chains.txt
+VERIFY_THREADS ?= 4
+
+.PHONY: scan-sim eqcheck
+
+# Scan shift simulation in the four-state simulator, with the platform's
+# Verilog cell models. Those describe the RVT cells only, so the LVT and SLVT
+# models are run-time copies with the cell names changed.
+STDCELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SCAN_SIM_TOOL := poppy
+SCAN_FILES = tests/scan/fec3d_scan_tb.sv $(FINAL_NETLIST) $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) \
+  $(VERIFY_DIR)/cells/*.v $(wildcard rtl/models/*.sv)
+
+scan-sim:
+	@test -f $(FINAL_NETLIST) || { echo "scan-sim: no final netlist $(FINAL_NETLIST)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "scan-sim: no chains report $(SCAN_CHAINS)"; exit 1; }
+	@rm -rf $(VERIFY_DIR)/cells && mkdir -p $(VERIFY_DIR)/cells
+	@for model in $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(VERIFY_DIR)/cells/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
+	  done; \
+	done
+	@echo "scan-sim: running, log in $(VERIFY_DIR)/scan_sim.log"
+	@start=$$(date +%s); \
+	$(PIN) $(SCAN_SIM_TOOL) sim -nospecify --threads 1 --build-threads $(VERIFY_THREADS) --timescale 1ns/1ps \
+	  --top fec3d_scan_tb +chains=$(SCAN_CHAINS) $(SCAN_FILES) > $(VERIFY_DIR)/scan_sim.log 2>&1 \
+	  && tail -1 $(VERIFY_DIR)/scan_sim.log | grep -qx 'SCAN PASS' \
+	  && echo "scan-sim: passed in $$(( $$(date +%s) - start )) s" \
+	  || { grep -E '^chain|ERROR|Error|error' $(VERIFY_DIR)/scan_sim.log | head -48; echo "scan-sim: failed, log in $(VERIFY_DIR)/scan_sim.log"; \
+	       test $(SCAN_CHAINS) -nt $(FINAL_NETLIST) && echo "scan-sim: note that the chains report is newer than the final netlist"; exit 1; }
+
+# Equivalence of the final netlist with the RTL, scan held off. The checker
+# refuses paths through symbolic links and inputs in its working folder, so
+# it runs in the real folder with its inputs in in/. The scan outputs leave
+# the reference and a copy of the netlist. Only exit 0 is a pass.
+EQUIV_REF_TOOL := gatesyn
+EQUIV_TOOL := eqcheck
+EQUIV_JOB := tools/fec3d_eqcheck.yaml
+
+eqcheck:
+	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no final netlist $(FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)
+	@work=$$(realpath $(VERIFY_DIR))/eqcheck; \
+	rm -rf $$work && mkdir -p $$work/in && \
+	$(PIN) $(EQUIV_REF_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $$work/in/findings.txt --threads $(VERIFY_THREADS) \
+	  -o $$work/in/ref.v $(RTL_FILES) > $$work/ref.log 2>&1 \
+	  || { tail -20 $$work/ref.log; echo "eqcheck: the reference was not written, see $$work/ref.log"; exit 1; }; \
+	python3 tools/netlist_without_port.py $(DESIGN) scan_out $(FINAL_NETLIST) $$work/in/net.v || exit 1; \
+	{ cat $(EQUIV_JOB); \
+	  printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(SLOW_LIBS) $(MACRO_LIBS) | sed 's/, $$//')"; \
+	  echo "threads: $(VERIFY_THREADS)"; } > $$work/job.yaml; \
+	echo "eqcheck: running, log in $$work/eqcheck.out"; \
+	start=$$(date +%s); \
+	cd $$work && $(PIN) $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; \
+	grep -E 'Verdict|diagnosis' eqcheck.out | cut -c1-400; \
+	if [ $$status -eq 0 ]; then \
+	  echo "eqcheck: equivalent in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "eqcheck: failed with exit $$status after $$(( $$(date +%s) - start )) s, see $$work/eqcheck.out and report.json"; \
+	  exit 1; \
+	fi
