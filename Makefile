@@ -23,15 +23,18 @@ RTL_FILES ?= rtl/fec3d_pkg.sv $(filter-out rtl/fec3d_pkg.sv,$(sort $(wildcard rt
 SDC_FUNC := constraints/fec3d_func.sdc
 SDC_SHIFT := constraints/fec3d_shift.sdc
 
-# slow corner, three thresholds
+# three corners, three thresholds
 LIB := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS := RVT LVT SLVT
-SLOW_LIBS := $(foreach vt,$(VT_TAGS), \
-  $(LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB)/$(m).lib)
 # The syndrome bank's view leaves its pin edge out of its M4 obstruction,
@@ -47,7 +50,7 @@ CELL_LEFS := $(foreach t,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_22012
 # gates enter only through the scan swap and the RTL's wrappers.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-export DESIGN FLOW_THREADS PLATFORM_DIR RTL_FILES SDC_FUNC SDC_SHIFT SLOW_LIBS MACRO_LIBS
+export DESIGN FLOW_THREADS PLATFORM_DIR RTL_FILES SDC_FUNC SDC_SHIFT SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
 export MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS SYNTH_EFFORT
 export SYNTH_DIR := $(BUILD)/synth
 export FLOW_BUILD := $(BUILD)
@@ -64,11 +67,12 @@ PICTURE_INPUTS := flow/picture.tcl tools/finish.mk
 CLOCK_INPUTS := $(FLOW_LIBRARY) flow/clock.tcl $(SDC_FUNC)
 ROUTE_INPUTS := $(FLOW_LIBRARY) flow/route.tcl $(SDC_FUNC)
 DETAIL_INPUTS := $(FLOW_LIBRARY) flow/detail.tcl $(SDC_FUNC)
+HOLD_INPUTS := $(FLOW_LIBRARY) flow/hold.tcl $(SDC_FUNC)
 FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
 GDS_INPUTS := tools/finish.mk
 
-.PHONY: all synth floorplan pdn place report picture early clock route detail final gds routed-picture
-.PHONY: clean check-floorplan ci FORCE
+.PHONY: all synth floorplan pdn place report picture early clock route detail hold final gds routed-picture
+.PHONY: clean check-floorplan ci flow-gates FORCE
 all: report picture gds routed-picture
 
 synth: $(BUILD)/synth.stamp
@@ -80,6 +84,7 @@ picture: $(BUILD)/picture.stamp
 clock: $(BUILD)/clock.stamp
 route: $(BUILD)/route.stamp
 detail: $(BUILD)/detail.stamp
+hold: $(BUILD)/hold.stamp
 final: $(BUILD)/final.stamp
 gds: $(BUILD)/gds.stamp
 routed-picture: $(BUILD)/routed-picture.stamp
@@ -139,7 +144,11 @@ $(BUILD)/route.stamp: $(BUILD)/clock.stamp FORCE
 $(BUILD)/detail.stamp: $(BUILD)/route.stamp FORCE
 	$(call stage,detail,$(DETAIL_INPUTS) $<,$(BUILD)/detail/routed.odb,$(call run_layout,flow/detail.tcl,$(BUILD)/detail/detail.log))
 
-$(BUILD)/final.stamp: $(BUILD)/detail.stamp FORCE
+# Hold is repaired at the fast corner, where it binds, on the routed tree.
+$(BUILD)/hold.stamp: $(BUILD)/detail.stamp FORCE
+	$(call stage,hold,$(HOLD_INPUTS) $<,$(BUILD)/hold/routed.odb,CORNER=FF $(call run_layout,flow/hold.tcl,$(BUILD)/hold/hold.log))
+
+$(BUILD)/final.stamp: $(BUILD)/hold.stamp FORCE
 	$(call stage,final,$(FINAL_INPUTS) $<,$(BUILD)/final/$(DESIGN).def,$(call run_layout,flow/final.tcl,$(BUILD)/final/final.log))
 
 # layout merged with the cells' GDS; the SRAM views have none
@@ -148,6 +157,21 @@ $(BUILD)/gds.stamp: $(BUILD)/final.stamp FORCE
 
 $(BUILD)/routed-picture.stamp: $(BUILD)/final.stamp FORCE
 	$(call stage,routed-picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_routed.png,PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_ROUTES=1 PICTURE_FILE=$(BUILD)/routed-picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/routed-picture/picture.log) && $(call scale_picture,$(BUILD)/routed-picture/full.png,$(RUNS_DIR)/$(DESIGN)_routed.png,$(BUILD)/routed-picture/picture.log))
+
+# Gates on the final layout: each mode at the slow and fast corners, clock
+# slew at the typical one, then macros, supplies, routes and router markers.
+# Slack misses pass only where signoff/pending lists them.
+GATE_SESSIONS := func_SS func_FF shift_SS shift_FF func_TT
+
+flow-gates: final
+	@for session in $(GATE_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  echo "flow-gates: $$mode at $$corner"; \
+	  CHECK_DB=$(BUILD)/final/$(DESIGN).odb MODE=$$mode CORNER=$$corner \
+	    $(call run_layout,flow/corner.tcl,$(BUILD)/gates/$$session.log) || exit 1; \
+	done
+	@CHECK_DB=$(BUILD)/final/$(DESIGN).odb $(call run_layout,flow/gates.tcl,$(BUILD)/gates/layout.log)
+	python3 scripts/flow_gates.py $(BUILD)/gates --pending signoff/pending --sessions $(GATE_SESSIONS)
 
 # floorplan and scan targets on the placed design
 check-floorplan: place
@@ -168,9 +192,9 @@ xcheck:
 # the checks of every landing
 ci:
 	python3 -m pytest -q model/tests
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) all
-	$(MAKE) check-floorplan
+	$(MAKE) xcheck
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
 
 clean:

@@ -21,7 +21,7 @@ detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
 # extraction missed by up to 60 ps.
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
 set route_args [list -output_drc $report_dir/drc.rpt -droute_end_iter 64]
-repair_clock_tree -max_skew $clock_max_skew -extract_args $extract_args -route_args $route_args
+repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_routed_max_slew -extract_args $extract_args -route_args $route_args
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
 set violations [detailed_route_num_drvs]
 

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, and timing on extracted wires
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage detail routed
+read_stage hold routed
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -8,8 +8,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(FLOW_THREADS)
 source $flow_dir/lib.tcl
 
-# slow corner only
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+# One corner a session, the slow one unless CORNER names another. The SRAMs
+# have one view for all three.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corner_libs [dict get {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]
+foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
@@ -48,6 +51,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_sink_slew 60
+# On extracted wires the slow corner's slew is about 1.5 times the typical
+# corner's, which may reach 60 ps.
+set clock_routed_max_slew 80
 
 # global routing capacity kept back on each signal layer
 set routing_adjustment 0.25

@@ -271,7 +271,7 @@ def check_chains(design, failures):
                 ended = True
                 break
             step = [(component, pin) for component, pin in connections if component in scan_flops and pin == "SI"]
-            buffered = [(component, pin) for component, pin in connections if component != "PIN" and pin == "A" and design["components"][component]["master"].startswith(("BUF", "HB"))]
+            buffered = [(component, pin) for component, pin in connections if component != "PIN" and pin == "A" and design["components"][component]["master"].startswith(("BUF", "HB", "INV"))]
             if step:
                 flop = step[0][0]
                 if flop in seen:
