@@ -121,3 +121,10 @@ min = 2000
 [[goal]]
 figure = "bench_cubes"
 min = 4
+
+# The outline at RTL freeze: 1.6:1 at 56% starting utilisation,
+# 357.696 x 223.560 um. Both revisions sign off in this one outline.
+[[goal]]
+figure = "die_area_um2"
+min = 79966
+max = 79967
