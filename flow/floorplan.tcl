@@ -28,20 +28,16 @@ lassign [cell_census] synth_counts synth_areas synth_thresholds
 set synth_cells [tcl::mathop::+ {*}[dict values $synth_thresholds]]
 set synth_slvt [expr {[dict exists $synth_thresholds SL] ? [dict get $synth_thresholds SL] : 0}]
 
-# Outline: a 1.6:1 die whose core holds cells and macros at 56%.
-# The die edge sits a fixed margin outside the core; the height is
-# rounded to whole rows and the width to a common multiple of the
-# site width and the M5 pitch.
+# Outline, fixed at RTL freeze: a 1.6:1 die whose core held the synthesised
+# cells and macros at 56%. The die edge sits a fixed margin outside the core,
+# the height is whole rows and the width a common multiple of the site width
+# and the M5 pitch. The specification gives the derivation; the numbers stay
+# fixed so that a resynthesis or an ECO cannot move the outline, and the
+# outline record below gives the starting utilisation they now hold.
 set utilisation 0.56
-set aspect 1.6
 set margin 2.16
-set core_needed [expr {($cell_area + $macro_area) / $utilisation}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {round($die_height / 0.27) * 0.27}]
-set die_width [expr {round($die_height * $aspect / 0.432) * 0.432}]
+set die_width 357.696
+set die_height 223.560
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
