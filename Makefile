@@ -61,7 +61,7 @@ FLOW_LIBRARY := flow/setup.tcl flow/lib.tcl $(LAYOUT_HOOKS)
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) $(REGFILE_LEF)
 PDN_INPUTS := $(FLOW_LIBRARY) flow/pdn.tcl
-PLACE_INPUTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl $(SDC_FUNC)
+PLACE_INPUTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FUNC)
 REPORT_INPUTS := $(FLOW_LIBRARY) flow/report.tcl $(SDC_FUNC)
 PICTURE_INPUTS := flow/picture.tcl tools/finish.mk
 CLOCK_INPUTS := $(FLOW_LIBRARY) flow/clock.tcl $(SDC_FUNC)
@@ -71,7 +71,7 @@ HOLD_INPUTS := $(FLOW_LIBRARY) flow/hold.tcl $(SDC_FUNC)
 ECO_TIMING_INPUTS := $(FLOW_LIBRARY) flow/eco_timing.tcl $(SDC_FUNC)
 FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
 GDS_INPUTS := tools/finish.mk
-VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: all synth floorplan pdn place report picture early clock route detail hold eco_timing final gds routed-picture views
 .PHONY: clean check-floorplan ci flow-gates FORCE
@@ -171,7 +171,7 @@ $(BUILD)/routed-picture.stamp: $(BUILD)/final.stamp FORCE
 # each mode's constraints, and copies of the netlist and GDS. Every timing
 # model is written in a session with its corner alone, since with several
 # loaded the fast model takes the slow clock-to-output.
-VIEW_SESSIONS := abstract_func_SS timing_func_SS timing_func_TT timing_func_FF constraints_func_SS constraints_shift_SS
+VIEW_SESSIONS := abstract_func_SS timing_func_SS timing_func_TT timing_func_FF constraints_func_SS constraints_shift_SS spares_func_SS
 
 $(BUILD)/views.stamp: $(BUILD)/gds.stamp FORCE
 	$(call stage,views,$(VIEWS_INPUTS) $<,$(BUILD)/views/$(DESIGN).gds,( \
@@ -263,6 +263,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
+
+# A layout script with the flow's settings, for reports and experiments:
+#   make layout-script SCRIPT=FILE LOG=FILE [CHECK_DB=...] [CORNER=...]
+.PHONY: layout-script
+layout-script:
+	@test -n "$(SCRIPT)" && test -n "$(LOG)" || { echo "layout-script: give SCRIPT and LOG"; exit 1; }
+	$(call run_layout,$(SCRIPT),$(LOG))
 
 clean:
 	rm -rf $(BUILD)

@@ -962,7 +962,83 @@ utilisation counting macros and synthesised cells. The macros take
 8.36 x 33.6 um). At RTL freeze, synthesis at 16 lanes gives 85,155 cells
 of 14,890 um^2, so the core is (28,524 + 14,890) / 0.56 = 77,474 um^2,
 353.376 x 219.240 um, and the die with its 2.16 um margin is
-357.696 x 223.560 um (79,967 um^2). The outline is fixed from here on.
+357.696 x 223.560 um (79,967 um^2). The outline is fixed from here on: the
+floorplan takes these numbers as given and no longer derives them from the
+synthesised area, so that a resynthesis or an ECO cannot move it. Its outline
+record and the project's own checks still give the starting utilisation that
+the numbers hold, and the locked limits hold the die area between 79,966 and
+79,967 um^2 for both revisions.
+
+Spare cells
+-----------
+
+Revision A carries spare cells for the ECOs of revision B and for later
+metal-only changes. They go in right after global placement, before the scan
+chains are stitched, in clusters. Each cluster has 28 gates and two or three
+scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - gate
+     - per cluster
+     - use
+   * - ``INVx1``
+     - 4
+     - inversion, and a spare input's polarity
+   * - ``BUFx2``
+     - 2
+     - a repeater on a patched net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - any two-input function with the inverters
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - gating an enable or a mask
+   * - ``XOR2x1`` (2), ``XNOR2x1`` (1)
+     - 3
+     - counters and comparators
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - set, clear and hold terms
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - two-way selection (``AO22`` with an inverter is a multiplexer)
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - three-input decodes
+
+All spare gates are LVT, so that a patch on a ``clk`` path is not the slow
+stage. Their inputs are tied low through ``TIELOx1`` cells, at most 16 inputs
+on one tie cell, and their outputs are left open. The gates and the tie cells
+are marked dont_touch, so no repair removes or resizes them. The spare flops
+are ``SDFHx1`` with D tied low. They are left free for the clock tree builder,
+which hangs them on a leaf of their domain's tree like any other register, and
+the scan stitching puts them in a chain of that domain, so they shift with
+the rest and their QN reaches nothing in functional mode. An ECO reconnects
+a spare's pins and keeps its name, ``spare_REGION_N_KINDk``.
+
+The clusters sit where the plan's ECOs work:
+
+- Six clusters with three flops each on ``pclk``, on a ring of 12 um radius
+  around the centre of the APB registers, which holds the ``irq`` gate and
+  the read multiplexer (ECO b): 168 gates and 18 flops.
+- Three clusters with two flops each on ``clk``, on a ring of 10 um around the
+  centre of the sequencer and the lane and queue clock gates (ECO a): 84
+  gates and 6 flops.
+- Eight clusters with two flops each on ``clk`` spread over the cube field
+  and the decode field, at (20, 50), (30, 30), (45, 65) and (55, 40) percent
+  of the die's width and height in the cube field and at (72, 25), (78, 75),
+  (85, 45) and (93, 60) percent in the decode field, each starting at the
+  standard cell nearest that point: 224 gates and 16 flops for later
+  metal-only ECOs.
+
+That is 476 gates, 40 flops and 74 tie cells, 590 cells in all (0.5% of the
+routed cells). ECO b as patched needs 8 flops and about 63 gates on
+``pclk``, and ECO a a few gates on ``clk``, so each fits twice over in its
+region. The integration notes list each cluster's place in the signed-off
+layout.
 
 RTL freeze
 ----------

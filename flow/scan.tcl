@@ -317,3 +317,51 @@ proc trace_scan_chains {chain_clocks first_stage_pattern report} {
     error "scan chains: [llength $faults] faults"
   }
 }
+
+# Cells left driving nothing once the chains have taken the scan outputs:
+# synthesis ties each scan output low through a buffer, and the stitching
+# hands the port to its chain. Such cells are removed, and then any cell
+# that only fed them. Spare cells are left alone.
+proc sweep_dead_cells {} {
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [[block] getInsts] {
+      if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [cell_kind $master] ni {logic buffer}} continue
+      set outputs 0
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+          set used 1
+        }
+      }
+      if {$outputs && !$used} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  puts "scan: $removed cells that drove nothing removed"
+  return $removed
+}

@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one kind a session (VIEW)
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spare_list.tcl
 read_stage final $design
 source $platform/setRC.tcl
 set views_dir [stage_dir views]
@@ -38,6 +39,10 @@ switch $::env(VIEW) {
     read_sdc $model_sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+  }
+
+  spares {
+    write_lines $views_dir/${design}_spares.txt [spare_cell_list]
   }
 
   constraints {
