@@ -14,6 +14,12 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Clock-path transition limit (the specification, section Clock trees):
+# 80 ps, the highest characterised input-slew point of the cells' tables
+# (5 to 320 ps) under sign-off's 60 ps typical-corner bar on register clock
+# pins scaled to the slow corner (about 1.44 times, 86 ps).
+set_max_transition 80 -clock_path [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]

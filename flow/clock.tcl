@@ -28,6 +28,14 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# useful skew where a clock gate near the root leaves little common path
+estimate_parasitics -placement
+set lines [delay_capture_clocks $useful_skew_slack $useful_skew_out_margin $useful_skew_hold_margin \
+  $useful_skew_buffer $useful_skew_count]
+write_lines $report_dir/useful_skew.txt $lines
+
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

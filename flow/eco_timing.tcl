@@ -22,11 +22,15 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 
 # Slew and capacitance are repaired at the slow corner, where they bind.
-# Fill is taken out for new cells and laid again after routing.
+# There setup is repaired to a margin, so that the ECOs of revision B and
+# sign-off's own extraction do not start at zero; the fast corner only
+# keeps setup from going negative. Fill is taken out for new cells and
+# laid again after routing.
+set eco_setup_margin [expr {$corner eq "SS" ? 20 : 0}]
 set violations 0
 if {$corner eq "SS" || $setup_before < 0 || $hold_before < $eco_hold_margin} {
   remove_fillers
-  routed_timing_repair [expr {$corner eq "SS"}] 0 $eco_hold_margin $report_dir/${label}_drc.rpt
+  routed_timing_repair [expr {$corner eq "SS"}] $eco_setup_margin $eco_hold_margin $report_dir/${label}_drc.rpt
   set violations [detailed_route_num_drvs]
   filler_placement $fill_cells
   global_connect

@@ -403,6 +403,75 @@ proc place_port_registers {patterns depth} {
   return $lines
 }
 
+# Macro pins that an instance's outputs reach through at most depth
+# combinational cells, as {x y} centres in database units
+proc macro_loads {inst depth} {
+  set found {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  set visited {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        lappend found [iterm_centre $iterm]
+      } elseif {$level < $depth && [cell_kind $master] in {logic buffer}} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Fix each register that matches a pattern at the centre of the macro pins
+# it drives; returns lines for a report
+proc place_registers_at_macro_loads {patterns depth} {
+  set lines {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    if {!$hit || [cell_kind [$inst getMaster]] ne "flop"} continue
+    set pins [macro_loads $inst $depth]
+    if {![llength $pins]} {
+      error "[$inst getName] reaches no macro pin within $depth cells"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign $pin x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set target_x [expr {$sum_x / [llength $pins]}]
+    set target_y [expr {$sum_y / [llength $pins]}]
+    set cost [place_fixed_near $inst $target_x $target_y]
+    lappend lines [format "%-52s %4d macro pins  centre %7.2f %7.2f um  within %6.2f um" $name [llength $pins] [microns $target_x] [microns $target_y] [microns $cost]]
+  }
+  if {![llength $lines]} {
+    error "no register matches $patterns"
+  }
+  return $lines
+}
+
 # Buffer each switching port that has none: data ports, not clocks or unused inputs
 proc buffer_remaining_ports {buffer_cell skip} {
   set added {}
@@ -737,4 +806,50 @@ proc check_slvt_share {} {
   if {$share > $limit} {
     error [format "SLVT share %.1f%% is over %.1f%%" $share $limit]
   }
+}
+
+# Useful skew
+#
+# Registers on either side of a clock gate that sits near the root share
+# little of their clock paths, so the 5% on-chip variation takes about 40 ps
+# off a path between them. Where such a path is short of slack at a
+# register whose own paths have room, that register's clock pin gets a
+# buffer of its own, which moves its capture edge later. Port registers are
+# left alone, since their budgets count from the tree's mean arrival, and so
+# is a register whose inputs have too little hold slack at this corner.
+proc delay_capture_clocks {slack_limit out_margin hold_margin buffer_cell max_count} {
+  set lines {}
+  set count 0
+  set done {}
+  set ports [concat [all_inputs] [all_outputs]]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_limit] {
+    if {$count >= $max_count} break
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [get_property $pin instance]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[cell_kind [$db_inst getMaster]] ne "flop" || [dict exists $done $db_inst]} continue
+    dict set done $db_inst 1
+    set slack [get_property $path slack]
+    set name [$db_inst getName]
+    set out [find_timing_paths -from $inst -path_delay max -group_path_count 1]
+    set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
+    set hold [find_timing_paths -to $inst -path_delay min -group_path_count 1]
+    set hold_slack [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 1e9}]
+    set at_port [expr {[llength [find_timing_paths -from [all_inputs] -to $inst -path_delay max]] \
+      || [llength [find_timing_paths -from $inst -to [all_outputs] -path_delay max]]}]
+    if {$at_port || $out_slack < $out_margin || $hold_slack < $hold_margin} {
+      lappend lines [format "kept    %-60s setup %6.1f  out %6.1f  hold %6.1f  port %d" $name $slack $out_slack $hold_slack $at_port]
+      continue
+    }
+    set clock_iterm [$db_inst findITerm CLK]
+    set clock_pin [sta::db_to_sta_pin $clock_iterm]
+    lassign [iterm_centre $clock_iterm] x y
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $clock_pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name useful_skew_buffer -net_name useful_skew_net]
+    [$clock_iterm getNet] setSigType CLOCK
+    lappend lines [format "delayed %-60s setup %6.1f  out %6.1f  hold %6.1f" $name $slack $out_slack $hold_slack]
+    incr count
+  }
+  return $lines
 }

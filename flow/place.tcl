@@ -1,8 +1,9 @@
-# Placement: port buffers and registers, global placement, scan stitching by
-# location, design and timing repair, detailed placement
+# Placement: port buffers and registers, global placement, spare cells, scan
+# stitching by location, design and timing repair, detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 read_stage pdn pdn
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
@@ -20,11 +21,27 @@ keep_port_buffers $scan_ports
 set lines [place_port_registers [concat $input_port_patterns $output_port_patterns $apb_port_patterns] 4]
 write_lines $report_dir/port_registers.txt $lines
 
+# The copy engine's write registers drive the write enables, masks and
+# addresses of the x and y syndrome banks in the decode field, 250 um east
+# of the rest of the engine. Left to the placer they sat halfway, and a
+# bank's mask path, with the hold buffers that its pins need, was the
+# design's worst setup path. Fixed at the centre of the pins they drive,
+# they take the distance on their own inputs, which have a whole cycle.
+set lines [place_registers_at_macro_loads {u_input_stage.u_copy.write_valid* u_input_stage.u_copy.write_address*} 4]
+write_lines $report_dir/macro_side_registers.txt $lines
+
 global_placement -timing_driven -density 0.55
+
+# Spare clusters go in beside the logic that the planned ECOs touch, before
+# the stitching, so that their flops join the chains.
+set die [[block] getDieArea]
+set lines [insert_spare_cells [microns [$die dx]] [microns [$die dy]]]
+write_lines $report_dir/spares.txt $lines
 
 stitch_scan_chains $chain_clocks $first_stage_pattern $report_dir/chains.txt
 buffer_remaining_ports $port_buffer $clock_ports
 keep_port_buffers {}
+sweep_dead_cells
 
 # scan_en tree behind its port buffer
 set lines [build_buffer_tree [port_buffer_net scan_en] scan_enable_buffer \

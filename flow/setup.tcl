@@ -69,8 +69,19 @@ set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 set route_setup_limit -35
 
 
-# SRAM clock pins get a buffer of their own after the tree is built.
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+# Useful skew: registers with setup slack under this on estimated wires
+# after repair (ps) get a clock buffer of their own, if the paths they start
+# keep out_margin and their inputs' hold at the slow corner hold_margin.
+set useful_skew_slack 20
+set useful_skew_out_margin 60
+set useful_skew_hold_margin 40
+set useful_skew_buffer BUFx2_ASAP7_75t_L
+set useful_skew_count 40
+
+# SRAM clock pins get a buffer of their own after the tree is built. A BUFx8
+# on a register file's two clock pins reached 88.8 ps of slew at the slow
+# corner, over the SDC's 80 ps clock-path limit.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # scan_en tree: pins a leaf buffer drives, buffers a branch drives, and the
 # count of branches from which each buffer drives two
