@@ -129,3 +129,35 @@ foreach line $unmatched {
   lappend lines "unmatched: $line"
 }
 write_lines $report_dir/$label.txt $lines
+
+# scan_en is a constant in both modes, so no timing check sees its tree. In
+# shift mode its case analysis is lifted here, the port is launched at 0 ps
+# on clk, and the latest arrival at any SE pin (scan flops and clock gates)
+# is reported with its setup slack against the next shift edge, which is
+# what the tester needs between changing scan_en and the next clock edge.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  set latest ""
+  set tightest ""
+  foreach path $paths {
+    set arrival [get_property $path arrival]
+    set slack [get_property $path slack]
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name [get_property $path endpoint]]]
+    }
+    if {$tightest eq "" || $slack < [lindex $tightest 0]} {
+      set tightest [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  set lines [list [format "scan_en_paths        %8d" [llength $paths]]]
+  if {[llength $paths]} {
+    lappend lines [format "scan_en_arrival_ps   %8.1f" [lindex $latest 0]]
+    lappend lines [format "scan_en_slack_ps     %8.1f" [lindex $tightest 0]]
+    lappend lines [format "shift_period_ps      %8.1f" [get_property [get_clocks clk] period]]
+    lappend lines "scan_en_latest_pin   [lindex $latest 1]"
+    lappend lines "scan_en_tightest_pin [lindex $tightest 1]"
+  }
+  write_lines $report_dir/$label.scan_enable.txt $lines
+}

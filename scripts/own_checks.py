@@ -156,6 +156,30 @@ def check_clocks(reports, sessions, checks):
                          f"{session} {clock}: port registers within {apart[0][0]:.1f} ps of the mean ({apart[0][1]}); {over} of {len(apart)} over {bar:.1f} ps")
 
 
+# scan_en is a constant in both modes; the shift sessions lift its case
+# analysis and report its latest arrival at the SE pins against the shift
+# period, with its setup slack launched at 0 ps on clk.
+def check_scan_enable(reports, sessions, checks):
+    shift = [session for session in sessions if session.startswith("shift_")]
+    if not shift:
+        checks.check("scan_en_arrival", False, "no shift session to read")
+    for session in shift:
+        path = reports / f"{session}.scan_enable.txt"
+        found = figures(path)
+        paths = int(found.get("scan_en_paths", 0))
+        if paths == 0 or "scan_en_arrival_ps" not in found or "scan_en_slack_ps" not in found:
+            checks.check("scan_en_arrival", False, f"{session}: no scan_en path reported in {path.name}")
+            continue
+        names = dict(line.split(None, 1) for line in path.read_text().splitlines()
+                     if line.startswith(("scan_en_latest_pin", "scan_en_tightest_pin")))
+        arrival = found["scan_en_arrival_ps"]
+        slack = found["scan_en_slack_ps"]
+        period = found.get("shift_period_ps", 0.0)
+        checks.check("scan_en_arrival", slack >= 0 and 0 < arrival < period,
+                     f"{session}: latest arrival {arrival:.1f} ps at {names.get('scan_en_latest_pin', '?').strip()} of {period:.0f} ps shift period; "
+                     f"least setup slack {slack:.1f} ps over {paths} SE pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", type=Path)
@@ -169,6 +193,7 @@ def main():
         ("cells", lambda: check_cells(figures(arguments.reports / "layout.txt"), outline_figures(arguments.outline), checks)),
         ("clock_tree_slew", lambda: check_tree_slew(arguments.reports, arguments.sessions, clock_slew_limit(sdc_files), checks)),
         ("clocks", lambda: check_clocks(arguments.reports, arguments.sessions, checks)),
+        ("scan_en_arrival", lambda: check_scan_enable(arguments.reports, arguments.sessions, checks)),
     ]
     for key, part in parts:
         try:
