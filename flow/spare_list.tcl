@@ -4,7 +4,7 @@
 # gate, its outputs drive nothing
 proc spare_is_unused {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isSignal]} continue
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {[cell_kind [$inst getMaster]] eq "flop" || [string match TIE* [[$inst getMaster] getName]]} continue
