@@ -237,7 +237,7 @@ xcheck:
 
 # The checks of every landing, the quick ones first
 ci:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q model/tests scripts/tests
 	$(MAKE) xcheck
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place
