@@ -110,8 +110,8 @@ drop was held to 3% per rail on its own grid, with 6 mW per 256x256 macro,
 adds to that, so the chip's own share must be budgeted on top.
 
 The outline is a 1.6:1 rectangle of 357.696 x 223.560 um (79,967 um^2),
-which 56% starting utilisation gave at RTL freeze with 16 lanes. The LEF
-gives the same outline.
+which 56% starting utilisation gave at RTL freeze with 16 lanes. It is fixed
+from then on, and both revisions ship in it. The LEF gives the same outline.
 
 Hand-off views
 ==============
@@ -148,6 +148,10 @@ own routed database once it is built.
      - ``fec3d_func.sdc``, ``fec3d_shift.sdc``
      - the block's constraints for each mode, with the port budgets counted
        from the routed tree
+   * - spare cells
+     - ``fec3d_spares.txt``
+     - every spare cell with its master, place, orientation and state (free
+       or used by an ECO), and the free gates and flops of each region
 
 The three SRAM types have typical views only, so every timing arc of the
 Liberty views that ends at or starts from a macro pin is an estimate. The
@@ -162,3 +166,29 @@ chain 31 on ``pclk``, none mixes clocks, and every chain runs from
 ``scan_en`` and ``test_mode`` high. In functional operation the chip must hold
 ``scan_en`` and ``test_mode`` low. The chip can join the instances' chains
 end to end or bring them out in parallel, 256 chains for eight instances.
+
+``scan_en`` is held by case analysis in both modes, so no timing check covers
+its buffer tree. The project's own check lifts that case analysis in shift
+mode and launches ``scan_en`` at the ``clk`` edge: its latest arrival at any
+of the 30,935 SE pins is 735.5 ps at SS, 512.9 ps at TT and 405.5 ps at FF
+(``make own-checks`` on the layout of commit 5060b07). The tester may change
+``scan_en`` 1 ns after a shift edge and have it settled well before the next
+edge at 10 ns; between the last shift and a capture edge it needs at least
+the SS figure plus the SE setup time, 1 ns with margin.
+
+The chains hold the 40 spare flops like any other flop (see Spare cells), so
+the chain lengths in ``place/chains.txt`` of the build count them. The chain
+order is by location and changes with each layout; the routed netlist and
+``chains.txt`` of the same build go to the tester together.
+
+Spare cells
+===========
+
+Revision A carries 17 clusters of spare cells for ECOs: 476 LVT gates and
+40 scan flops, 590 cells with their tie cells. Six clusters (168 gates, 18
+flops on ``pclk``) sit around the APB registers and the ``irq`` gate, three
+(84 gates, 6 flops on ``clk``) around the sequencer and the lane and queue
+clock gates, and eight (224 gates, 16 flops on ``clk``) over the cube and
+decode fields. The view ``fec3d_spares.txt`` lists every spare with its
+master, place and state (free or used) in the layout it comes from; the
+specification, section Spare cells, gives the mix of each cluster.
