@@ -71,11 +71,12 @@ HOLD_INPUTS := $(FLOW_LIBRARY) flow/hold.tcl $(SDC_FUNC)
 ECO_TIMING_INPUTS := $(FLOW_LIBRARY) flow/eco_timing.tcl $(SDC_FUNC)
 FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
 GDS_INPUTS := tools/finish.mk
+EXTRACT_INPUTS := flow/extract.tcl tools/finish.mk
 VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: all synth floorplan pdn place report picture early clock route detail hold eco_timing final gds routed-picture views
+.PHONY: all synth floorplan pdn place report picture early clock route detail hold eco_timing final extract gds routed-picture views
 .PHONY: clean check-floorplan ci flow-gates FORCE
-all: report picture gds routed-picture views
+all: report picture extract gds routed-picture views
 
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
@@ -89,6 +90,7 @@ detail: $(BUILD)/detail.stamp
 hold: $(BUILD)/hold.stamp
 eco_timing: $(BUILD)/eco_timing.stamp
 final: $(BUILD)/final.stamp
+extract: $(BUILD)/extract.stamp
 gds: $(BUILD)/gds.stamp
 routed-picture: $(BUILD)/routed-picture.stamp
 views: $(BUILD)/views.stamp
@@ -160,6 +162,10 @@ $(BUILD)/eco_timing.stamp: $(BUILD)/hold.stamp FORCE
 $(BUILD)/final.stamp: $(BUILD)/eco_timing.stamp FORCE
 	$(call stage,final,$(FINAL_INPUTS) $<,$(BUILD)/final/$(DESIGN).def,$(call run_layout,flow/final.tcl,$(BUILD)/final/final.log))
 
+# Parasitics of the final DEF for the checks, extracted as sign-off does
+$(BUILD)/extract.stamp: $(BUILD)/final.stamp FORCE
+	$(call stage,extract,$(EXTRACT_INPUTS) $<,$(BUILD)/final/$(DESIGN).spef,EXTRACT_DEF=$(BUILD)/final/$(DESIGN).def EXTRACT_SPEF=$(BUILD)/final/$(DESIGN).spef $(call run_extract,flow/extract.tcl,$(BUILD)/extract/extract.log))
+
 # layout merged with the cells' GDS; the SRAM views have none
 $(BUILD)/gds.stamp: $(BUILD)/final.stamp FORCE
 	$(call stage,gds,$(GDS_INPUTS) $<,$(BUILD)/final/$(DESIGN).gds,$(call run_gds,$(BUILD)/final,$(BUILD)/gds/gds.log))
@@ -186,11 +192,12 @@ $(BUILD)/views.stamp: $(BUILD)/gds.stamp FORCE
 # CHECK_DIR; CHECK_DB names the database they read.
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_DB ?= $(BUILD)/final/$(DESIGN).odb
+CHECK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 CHECK_SESSIONS ?= func_SS func_TT func_FF shift_SS shift_TT shift_FF
-export CHECK_DIR CHECK_DB
+export CHECK_DIR CHECK_DB CHECK_SPEF
 
 .PHONY: check-reports own-checks signoff
-check-reports: final
+check-reports: final extract
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; \
 	for session in $(CHECK_SESSIONS) layout; do \
@@ -205,6 +212,15 @@ check-reports: final
 	done; \
 	for session in $$failed; do tail -5 $(CHECK_DIR)/$$session.log; done; \
 	if [ -n "$$failed" ]; then echo "check-reports: failed:$$failed"; exit 1; fi
+
+# Worst setup paths by group and the slack of the ECOs' cones, at SS on
+# the final SPEF (or TIMING_SPEF, such as sign-off's)
+.PHONY: timing-groups
+TIMING_SPEF ?= $(CHECK_SPEF)
+timing-groups: final extract
+	@mkdir -p $(CHECK_DIR)
+	TIMING_SPEF=$(TIMING_SPEF) CORNER=SS $(call run_layout,flow/timing_groups.tcl,$(CHECK_DIR)/timing_groups.log) \
+	  && echo "timing-groups: $(CHECK_DIR)/timing_groups_func_SS.txt, timing_cones_func_SS.txt"
 
 # Gates of every landing: constraints, slack, macros, supplies, routes and
 # router markers. Slack misses pass only where signoff/pending lists them.

@@ -7,8 +7,10 @@ read_db $::env(CHECK_DB)
 source $platform/setRC.tcl
 
 # The SDC is read on the extracted wires, so that port budgets count from
-# the mean arrival of the tree as built.
-extract_parasitics {*}$timing_extract_args
+# the mean arrival of the tree as built. The wires are the final SPEF of
+# flow/extract.tcl, extracted as sign-off extracts them: the router's own
+# extraction read 7% more capacitance and setup at SS 9 ps short.
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 tee -variable sdc_log [list read_sdc $sdc_file]
 set_propagated_clock [all_clocks]

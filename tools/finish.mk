@@ -15,3 +15,10 @@ run_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFO
 # pixels wide, in 64 colours
 IMAGE_TOOL := convert
 scale_picture = $(IMAGE_TOOL) $(1) -resize 1200x -colors 64 $(2) >> $(3) 2>&1
+
+# run_extract SCRIPT LOG: parasitics of the final DEF as SPEF for the timing
+# checks. OpenROAD extracts them as sign-off does; the router's own
+# extraction, with the same rules and via resistances, read 271 pF against
+# 253 pF on run 6 and setup 9 ps short (tools/README.rst).
+EXTRACT_TOOL := openroad
+run_extract = $(PIN) $(EXTRACT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
