@@ -472,6 +472,39 @@ proc place_registers_at_macro_loads {patterns depth} {
   return $lines
 }
 
+# Fix the buffer of each named port beside its pin. The scan ports' buffers
+# go in after the chains are stitched, next to the chain's end flop; the
+# pclk chain ends in the APB corner, 300 um from its pin on the south edge,
+# and the kept buffer then drove that wire alone to 321 ps of slew at SS.
+# At the pin, the wire is on the flop's side, where repair can buffer it.
+proc place_port_buffers_at_pins {port_names} {
+  init_row_space
+  set core [[block] getCoreArea]
+  set lines {}
+  foreach name $port_names {
+    set bterm [[block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "port $name has no net"
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1} {
+      error "port $name: [llength $buffers] buffers on its net"
+    }
+    set pin [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$pin yMin] + [$pin yMax]) / 2))}]
+    set cost [place_fixed_near [lindex $buffers 0] $x $y]
+    lappend lines [format "%-14s %-40s within %6.2f um of its pin" $name [[lindex $buffers 0] getName] [microns $cost]]
+  }
+  return $lines
+}
+
 # Buffer each switching port that has none: data ports, not clocks or unused inputs
 proc buffer_remaining_ports {buffer_cell skip} {
   set added {}

@@ -42,6 +42,8 @@ stitch_scan_chains $chain_clocks $first_stage_pattern $report_dir/chains.txt
 buffer_remaining_ports $port_buffer $clock_ports
 keep_port_buffers {}
 sweep_dead_cells
+set lines [place_port_buffers_at_pins [port_names {scan_in[*] scan_out[*]}]]
+write_lines $report_dir/scan_port_buffers.txt $lines
 
 # scan_en tree behind its port buffer
 set lines [build_buffer_tree [port_buffer_net scan_en] scan_enable_buffer \
