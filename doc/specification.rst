@@ -638,23 +638,24 @@ built and with 32 lanes as the alternative.
      - 6 x 266 = 1,596
      - 12 x 138 = 1,656
    * - first-pass tail at 2e-3
-     - 23 (largest measured)
-     - 45 (model, 99.9th percentile)
-   * - second-pass tail at 2e-3
-     - 0 (measured)
-     - 5 (model, 99.9th percentile)
+     - 44 (model, 99.99th percentile)
+     - 80 (model, 99.99th percentile)
+   * - tails of the later passes together at 2e-3
+     - 6 (model, 99.99th percentile)
+     - 7 (model, 99.99th percentile)
    * - last pass ends by window cycle
-     - 1,885
-     - 1,972
+     - 1,907 (model, 99.99th percentile)
+     - 2,003 (model, 99.99th percentile)
    * - final flips, cut allowance and result
      - 30
      - 30
    * - total
-     - 1,915
-     - 2,002
+     - 1,937
+     - 2,033
    * - margin within 2,044
-     - 129
-     - 42
+     - 107
+     - 11
+
 
 The 16-lane figures come from the sustained workload (testbench run
 ``+test=workload``, six cubes at 2,038 ppm). Its figures were
@@ -664,13 +665,23 @@ the second pass added none. ``LAST_END`` gives the convergence cycle of a
 converged cube, so 1,872 is the latest convergence, that of a cube that
 converged with its sixth pass. Revision A still runs the passes after
 convergence, at 266 cycles each, and the latest sixth pass of the run ended in
-window cycle 555 + 5 x 266 = 1,885, which is the figure in the table.
+window cycle 555 + 5 x 266 = 1,885, inside the timing model's 1,907 at
+the 99.99th percentile that the table now gives.
 
-The 32-lane figures are estimates made before the RTL and have not been
-measured. Their tails come from the reference model's queueing simulation
-(`Monte Carlo figures`_), which at 16 lanes gives a tail of 8 cycles at the
-99.9th percentile where the built design showed up to 23, so the 32-lane
-margin is probably smaller than the table says.
+The tails and ends of both columns now come from the timing model behind the
+overrun statistics (`Overrun rate`_), which agrees with the RTL cycle for
+cycle at 16 and at 32 lanes. Each is a percentile of its own over 10,000
+cubes at 2e-3, so the end of the last pass is smaller than the sum of the
+tails' percentiles. The six-cube workload's largest first-pass tail of 23
+cycles, and 30 in the long workload of 256 cubes, lie well inside the
+16-lane distribution. With 32 lanes the first pass takes 177 cycles on
+average, and its tail is 74 cycles at the 99.9th percentile where the older
+queueing estimate gave 45, because the built network grants each lane at
+most once every three cycles. No cube of the run overran, but the margin is
+11 cycles where the older estimate gave 42. The 32-lane figures came from ``python3 model/overrun_statistics.py run --out
+DIR --cubes 10000 --seed 1 --lanes 32 --bers 2e-3`` (2.6 minutes of one
+core), whose last pass ended by window cycle 2,010 at the latest, with a cut
+margin of 21 cycles at the least and queue peaks of at most 160.
 
 The final allowance covers the last pass's flips (a few at most at 2e-3, two
 cycles each), the cut allowance D of the cut rule and the hand-over of the
@@ -777,6 +788,208 @@ the network registers requests and grants on their way across the field, so
 a lane gets at most one grant of each kind every three cycles. At 16 lanes the
 sustained workload measured first-pass tails of up to 23 cycles against the
 model's 99.9th percentile of 8. The budget takes the measured figure.
+
+Overrun rate
+------------
+
+Every window lasts 2,044 cycles, so the errors in a cube never change the
+cube interval of 2,048 cycles or the latency of 4,098 cycles, which stays 2
+cycles inside the specification's limit of 4,100. They decide only whether
+the six passes fit into the window. A cube overruns when they do not and it
+has not converged.
+
+The figures below come from a timing model of the decode core in
+``model/overrun_statistics.py``. It decodes each cube with the reference
+model and then plays the cube's window cycle by cycle as the RTL does: the
+read steps and their stall, the lane buffers, the round-robin arbiters of the
+update network, the flip queues with their space and stuck flags, the
+appliers, the barrier, the cut rule and the early commit. The arbiters'
+pointers pass from one window to the next, as they do in the block, so the
+cubes of one bit-error ratio are played as one stream of back-to-back cubes.
+
+We compared the model with the RTL on 108 cubes that ``fec3d_model.py
+generate`` wrote. A small testbench drove them back to back into the block in
+the simulator and printed the sequencer's barrier, early commit and cut
+cycles. With 16 lanes these were 4 cubes at 2e-3, 40 at 3e-3, 24 at 3.5e-3
+and 24 at 4e-3, of which 55 were committed early and 16 overran. With
+``LANES`` = 32 another 8 cubes at 2e-3 and 8 at 3e-3 were compared. Every
+barrier, early commit and cut came in the same window cycle in both, and the
+queue peaks, stall cycles, pass counts and overrun flags were equal. Seven of
+these windows are test cases in ``model/tests``, together with a pass that
+corrects nothing (266 cycles), one correction in the last read step (267) and
+a queue that fills in the first read steps (cut in window cycle 1,681).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - 16 lanes, 10,000 cubes at each BER (seed 1)
+     - 2e-3
+     - 2.5e-3
+     - 3e-3
+   * - errors per cube, mean
+     - 524.5
+     - 655.5
+     - 786.6
+   * - overruns
+     - 0
+     - 0
+     - 0
+   * - overrun rate per cube, 95% upper bound
+     - 3.0e-4
+     - 3.0e-4
+     - 3.0e-4
+   * - cubes whose first pass filled a flip queue (all committed early)
+     - 0
+     - 48
+     - 5,496
+   * - cubes not converged after six passes (all passes completed)
+     - 2
+     - 3
+     - 30
+   * - first pass, cycles: mean, 99.99th percentile, largest
+     - 274.9, 310, 310
+     - 289.1, 338, 341
+     - 315.3, 374, 376
+   * - tails of passes 2 to 6 together, 99.99th percentile
+     - 6
+     - 8
+     - 11
+   * - last pass ends by window cycle, 99.99th percentile (largest)
+     - 1,907 (1,910)
+     - 1,935 (1,938)
+     - 1,971 (1,972)
+   * - cycles left before the window's last cycle, 99.99th percentile
+     - 136
+     - 108
+     - 72
+   * - cut margin in cycles, 99.99th percentile (smallest)
+     - 124 (121)
+     - 96 (93)
+     - 60 (59)
+   * - flip-queue peak, 99.99th percentile (largest), of 176
+     - 156 (160)
+     - 176 (176)
+     - 176 (176)
+   * - flip-queue entries left at the 99.99th percentile
+     - 20
+     - 0
+     - 0
+
+A percentile is taken by nearest rank, so of 10,000 cubes the 99.99th is the
+second worst. The cut margin is the smallest value of left - (2 max_b (Q_b +
+U_b) + D) over the cycles of the passes that were not committed early, which
+is how far each cube stayed from the cut rule. A full queue costs no
+overrun while the early commit holds, and at 2.5e-3 and 3e-3 every cube
+whose queue filled was committed early and completed its six passes.
+
+An overrun comes from the first pass. When the fullest flip-queue bank
+gathers its 176th flip while too many lines are still to be decoded, the
+early commit condition fails, the lanes stay stalled and the cut rule ends
+the pass in window cycle 1,681, so the cube leaves with no pass. Above 3e-3
+this sets in quickly. These figures come from 2,000 cubes at each BER (same
+run command with ``--cubes 2000 --least-cubes 2000 --bers 3.25e-3 3.5e-3
+3.75e-3 4e-3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - 16 lanes, 2,000 cubes at each BER
+     - 3.25e-3
+     - 3.5e-3
+     - 3.75e-3
+     - 4e-3
+   * - overruns
+     - 9
+     - 132
+     - 666
+     - 1,435
+   * - overrun rate per cube
+     - 4.5e-3
+     - 6.6e-2
+     - 0.33
+     - 0.72
+   * - overruns with no pass completed
+     - 9
+     - 132
+     - 665
+     - 1,429
+
+Every one of these 2,242 overruns had a fullest first-pass bank of 197 flips
+or more, and none of the 32,640 cubes of both runs with fewer overran. A
+bank's first-pass flips are binomial: each of its 1,024 x-lines is corrected
+in the first pass when it holds an odd number of errors, with probability
+(1 - (1 - 2 BER)^64) / 2, and the four banks hold disjoint lines. So the
+chance that the fullest bank reaches 197 is known exactly, and it bounds the
+overrun rate as long as no cube below 197 overruns at the lower BERs. A
+second estimate weights each fullest-bank count with the share of cubes at
+that count that overran in the runs above. It overestimates the rate at the
+lower BERs, where the other banks and the lanes are less loaded (at 3e-3 it
+expects 4 overruns in 10,000 cubes, and none came).
+
+An instance takes 1.41 GHz / 2,048 = 688,477 cubes a second, and the chip's
+eight instances take 5.51 million.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - overruns, chip of eight instances
+     - 2e-3
+     - 2.5e-3
+     - 3e-3
+   * - measured rate per cube, 95% upper bound
+     - 3.0e-4
+     - 3.0e-4
+     - 3.0e-4
+   * - the same, chip, per second
+     - 1,650
+     - 1,650
+     - 1,650
+   * - P(fullest bank >= 197) per cube
+     - 4.2e-13
+     - 2.4e-6
+     - 1.2e-2
+   * - the same, chip
+     - 0.20 a day
+     - 13 a second
+     - (above the measured bound)
+   * - weighted estimate per cube
+     - 3.0e-15
+     - 3.3e-8
+     - 4.3e-4
+   * - the same, chip
+     - 1.4e-3 a day (one in about two years)
+     - 0.18 a second (650 an hour)
+     - (above the measured bound)
+
+At the specified 2e-3 the fullest flip queue of any cube stayed 16 entries
+short of full, no cube came within 121 cycles of the cut, and the bound from the fullest bank gives at
+most one overrun in five days for the whole chip. At 2.5e-3 queues start to
+fill. The bound then allows 13 overruns a second for the chip, and the
+weighted estimate gives about one every six seconds. From 3.25e-3 up,
+overruns are frequent.
+
+The first table came from ``python3 model/overrun_statistics.py run --out
+DIR --cubes 10000 --seed 1`` at commit 8f43074, which used 11 minutes of one
+core (23 minutes of wall time on a shared core). The run writes one record a
+cube (``cubes.csv``), the summary (``summary.json``) and the report that it
+prints (``report.txt``). ``python3 model/overrun_statistics.py check DIR``
+fails a result with fewer than 10,000 cubes at a BER, a summary that its
+records do not give, or a record that differs when its cube is played again
+from the pointers stored with it (the worst cubes and a few others), and
+``python3 model/overrun_statistics.py tail DIR...`` gives the fullest-bank
+figures of the last table from the records of both runs. Each cube draws its
+errors from its own generator, seeded by (seed, BER, cube index), so a run
+gives the same figures every time.
+
+The model covers the decode core only. It starts each window with the load
+done in window cycle 266, as the workload measures, and a cut after window
+cycle 2,000 would hold the x and y stores long enough to delay the next
+cube's load, which it does not carry into the next window. It counts those
+cuts, and none came at 3e-3 or below. Revision B stops only converged cubes,
+so its overruns are those of revision A.
 
 Decoding rules
 ==============
@@ -1363,6 +1576,10 @@ derate, and every figure that rests on them is an estimate. That covers the
 macro read and setup times above, the read-modify-write budgets, and every
 slack or path delay that ends at or starts from a macro pin. The 32-lane
 column of the cycle budget is an estimate from the reference model.
+The overrun rates at 2e-3 and 2.5e-3 are estimates from the fullest
+first-pass bank (`Overrun rate`_), since no overrun came at those BERs in
+10,000 cubes. The cycle figures of the timing model rest on the RTL's cycle
+behaviour and not on SRAM timing.
 
 Revision B
 ==========
