@@ -1251,6 +1251,24 @@ crosses from ``pclk`` to ``clk`` by a request and acknowledge handshake, and
 events and results cross back through Gray-coded counts and a held result
 word.
 
+Clock trees
+-----------
+
+Every pin of both clock trees, from the port through buffers, inverters and
+clock gates to the clock pins of registers and SRAMs, keeps its transition
+within 80 ps at every corner, and the SDC of both modes sets that limit on
+the clock paths. The figure comes from two things. The cells' timing tables
+are characterised at input transitions of 5, 10, 20, 40, 80, 160 and 320 ps,
+and 80 ps is the last point before a wide step. Sign-off holds register
+clock pins to 60 ps at the typical corner, and on the routed tree a pin's
+transition at the slow corner is 1.445 times its typical one (median over
+the register clock pins of run 5, from 1.29 to 1.55), so that bar is about
+87 ps at the slow corner. 80 ps keeps the tree within the densely
+characterised range and under the typical-corner bar with room. The
+project's own check holds every tree pin to the SDC's limit at each corner
+(``make own-checks``). On the layout of commit 79da2d8 the worst pin is
+65.0 ps at SS.
+
 Clock gates
 -----------
 
