@@ -72,7 +72,7 @@ ECO_TIMING_INPUTS := $(FLOW_LIBRARY) flow/eco_timing.tcl $(SDC_FUNC)
 FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
 GDS_INPUTS := tools/finish.mk
 EXTRACT_INPUTS := flow/extract.tcl tools/finish.mk
-VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl $(SDC_FUNC) $(SDC_SHIFT)
+VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: all synth floorplan pdn place report picture early clock route detail hold eco_timing final extract gds routed-picture views
 .PHONY: clean check-floorplan ci flow-gates FORCE
@@ -177,7 +177,7 @@ $(BUILD)/routed-picture.stamp: $(BUILD)/final.stamp FORCE
 # each mode's constraints, and copies of the netlist and GDS. Every timing
 # model is written in a session with its corner alone, since with several
 # loaded the fast model takes the slow clock-to-output.
-VIEW_SESSIONS := abstract_func_SS timing_func_SS timing_func_TT timing_func_FF constraints_func_SS constraints_shift_SS spares_func_SS
+VIEW_SESSIONS := abstract_func_SS timing_func_SS timing_func_TT timing_func_FF constraints_func_SS constraints_shift_SS spares_func_SS scan_func_SS
 
 $(BUILD)/views.stamp: $(BUILD)/gds.stamp FORCE
 	$(call stage,views,$(VIEWS_INPUTS) $<,$(BUILD)/views/$(DESIGN).gds,( \

@@ -148,6 +148,11 @@ own routed database once it is built.
      - ``fec3d_func.sdc``, ``fec3d_shift.sdc``
      - the block's constraints for each mode, with the port budgets counted
        from the routed tree
+   * - scan chains
+     - ``fec3d_scan_chains.txt``
+     - each chain's clock, length and flops from ``scan_in`` to ``scan_out``,
+       and the polarity of ``scan_en`` and ``test_mode``; each flop passes
+       the bit on inverted (QN), so a chain of odd length inverts
    * - spare cells
      - ``fec3d_spares.txt``
      - every spare cell with its master, place, orientation and state (free

@@ -46,3 +46,42 @@ proc spare_cell_list {} {
   }
   return [concat [list "# spare cells: name master x y (um) orientation state"] $summary $lines]
 }
+
+# Scan chain definitions for the tester: each chain from scan_in to
+# scan_out, its clock, its length and its flops in shift order. Every SDFH
+# stage passes the bit on through QN, so a bit shifted through a chain of n
+# flops comes out inverted n times. Uses scan_loads and clock_source of
+# flow/scan.tcl.
+proc scan_chain_definitions {chain_clocks} {
+  set lines [list \
+    "# fec3d scan chains: [llength $chain_clocks] chains" \
+    "# shift: scan_en = 1 and test_mode = 1 (both active high), both clocks at 10 ns; functional: both held at 0" \
+    "# each flop is SDFH: it captures SI on the rising clock edge while SE = 1 and drives the next SI from QN," \
+    "# so a bit shifted through n flops leaves at scan_out inverted n times" \
+    "# chain index, clock, length, then the flops from scan_in to scan_out"]
+  for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+    set net [[[block] findBTerm scan_in\[$index\]] getNet]
+    set flops {}
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        error "chain $index: [llength $loads] scan loads after [llength $flops] flops"
+      }
+      lassign [lindex $loads 0] kind target
+      if {$kind eq "port"} {
+        if {$target ne "scan_out\[$index\]"} {
+          error "chain $index ends at $target"
+        }
+        break
+      }
+      lappend flops [$target getName]
+      set net [[$target findITerm QN] getNet]
+    }
+    lappend lines [format "chain %d %s %d %s" $index [lindex $chain_clocks $index] [llength $flops] \
+      [expr {[llength $flops] % 2 ? "inverting" : "non-inverting"}]]
+    foreach flop $flops {
+      lappend lines "  $flop"
+    }
+  }
+  return $lines
+}

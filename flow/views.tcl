@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/spare_list.tcl
+source $flow_dir/scan.tcl
 read_stage final $design
 source $platform/setRC.tcl
 set views_dir [stage_dir views]
@@ -43,6 +44,10 @@ switch $::env(VIEW) {
 
   spares {
     write_lines $views_dir/${design}_spares.txt [spare_cell_list]
+  }
+
+  scan {
+    write_lines $views_dir/${design}_scan_chains.txt [scan_chain_definitions $chain_clocks]
   }
 
   constraints {
