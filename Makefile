@@ -287,6 +287,18 @@ layout-script:
 	@test -n "$(SCRIPT)" && test -n "$(LOG)" || { echo "layout-script: give SCRIPT and LOG"; exit 1; }
 	$(call run_layout,$(SCRIPT),$(LOG))
 
+# Revision B is built on revision A's signed-off layout. Its DEF and GDS
+# digests are recorded at A's sign-off, and the ECO builds check them first,
+# so a rebuild of A that differs stops them (the GDS digest leaves out the
+# merge's dates).
+REVISION_A_DIGESTS := signoff/revision_a.digests
+.PHONY: revision-a-record revision-a-check
+revision-a-record: gds
+	python3 scripts/layout_digest.py write $(REVISION_A_DIGESTS) $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds
+
+revision-a-check: gds
+	python3 scripts/layout_digest.py check $(REVISION_A_DIGESTS) $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds
+
 clean:
 	rm -rf $(BUILD)
 include tools/verify.mk
