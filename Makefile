@@ -268,11 +268,13 @@ ci:
 # the command counts only with SIGNOFF PASS. The configuration reads the
 # layout under build/$(DESIGN).
 SIGNOFF_STEPS := scan-sim xcheck equivalence own-checks
+# e.g. --record, which writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) all
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
