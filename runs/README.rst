@@ -75,3 +75,14 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - 85,155 / 109,121 (taps and fill excluded), 62.2% of the core
      - `whole runs 2 and 3 <whole-02-03-signoff.rst>`_
+   * - 6
+     - 79da2d8 (layout), e8722e1 (clean-checkout run)
+     - 16
+     - GDS, whole sign-off run 4 from a clean checkout: SIGNOFF PASS
+     - +33.0 (sign-off), +24.7 (checks), +21.1 (flow)
+     - 0
+     - +9.9 at FF (sign-off)
+     - 0
+     - 0
+     - 85,155 / 97,619 placed, 109,111 routed (taps and fill excluded, 590 spare cells in), 62.5% of the core
+     - `run 6 <run-06-spares-outline-margin.rst>`_, `whole run 4 <whole-04-signoff.rst>`_, `timing <timing-01-correlation-groups.rst>`_
