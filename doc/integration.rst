@@ -34,6 +34,33 @@ Each instance builds its own clock trees from its clock ports, so the chip
 delivers ``clk`` and ``pclk`` to one pin each. The two clocks need no phase
 relation. Every crossing between them is synchronised inside the block.
 
+The trees as built (revision A, whole sign-off run 4, mean arrival at the
+register clock pins from the clock port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion
+     - 377.1 ps
+     - 277.8 ps
+     - 222.5 ps
+   * - ``pclk`` insertion
+     - 189.5 ps
+     - 141.6 ps
+     - 114.9 ps
+
+The skew between the earliest and latest register of ``clk`` is 40.9 ps at
+SS, and the port registers lie within 13.4 ps of the mean, which is where
+the port budgets below count from. Every pin of the trees stays within the
+SDC's 80 ps clock-path transition limit (at most 65.0 ps at SS). The chip's
+own tree must deliver each instance's ``clk`` with the insertion above taken
+into account when it times paths that the chip closes around the block (for
+example, the demapper's registers against ``in_data``).
+
 Resets
 ======
 
@@ -108,6 +135,14 @@ above M9, so the chip routes no signals over the block. The block's static IR
 drop was held to 3% per rail on its own grid, with 6 mW per 256x256 macro,
 3 mW per 256x128 and 2 mW per 128x64. The chip grid's drop to the block's M9
 adds to that, so the chip's own share must be budgeted on top.
+
+Power: sign-off put revision A at 256.1 mW on the sustained workload at TT
+(``clk`` 1.41 GHz, ``pclk`` 100 MHz, 2,038 ppm), 212.3 mW of it in the 22
+SRAMs' own views and 3.1 mW leakage (whole run 4). The static drop analysis
+takes the SRAMs at 6 mW per 256x256, 3 mW per 256x128 and 2 mW per 128x64,
+as the specification's limits fix them, and gave 1.80% on VDD and 1.44% on
+VSS within the block. These power figures rest on typical-only SRAM views
+and are estimates.
 
 The outline is a 1.6:1 rectangle of 357.696 x 223.560 um (79,967 um^2),
 which 56% starting utilisation gave at RTL freeze with 16 lanes. It is fixed
