@@ -26,3 +26,7 @@ SIM_4STATE_CMD = $(SIM_4STATE_TOOL) sim --threads 1 --build-threads 1 --timescal
 
 # version lines for the build record
 tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(PICTURE_TOOL) -version; } 2>&1
+
+# ECO patch onto the spare cells' types: run_eco_synth DIR LOG, with
+# SPARE_LIBS and SPARE_CELLS in the environment
+run_eco_synth = PATCH_DIR=$(1) $(PIN) $(SYNTH_TOOL) tools/eco_synth.tcl > $(2) 2>&1

@@ -1,6 +1,7 @@
 # Checks of the final netlist: scan shift simulation and equivalence with the
 # RTL. Neither target rebuilds the flow; both fail when the final netlist is
-# missing. Outputs go to $(BUILD)/verify.
+# missing. The long sustained workload on the RTL is here too, since it names
+# the simulator. Outputs go to $(BUILD)/verify.
 
 VERIFY_DIR = $(BUILD)/verify
 FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
@@ -49,6 +50,9 @@ EQUIV_TOOL := eqcheck
 EQUIV_JOB := tools/fec3d_eqcheck.yaml
 EQUIV_STAGES = $(BUILD)/synth/stages
 EQUIV_TIMEOUT := 720
+# An ECO's new registers sit on spare flops: pairs of the synthesised flop
+# and its spare, one a line, renamed in the copied ladder
+EQUIV_FLOP_NAMES ?=
 
 equivalence:
 	@test -f $(FINAL_NETLIST) || { echo "equivalence: no final netlist $(FINAL_NETLIST)"; exit 1; }
@@ -65,6 +69,7 @@ equivalence:
 	  || { tail -20 $$work/ref.log; echo "equivalence: the reference was not written, see $$work/ref.log"; exit 1; }; \
 	python3 tools/netlist_without_port.py $(DESIGN) scan_out $(FINAL_NETLIST) $$work/in/net.v || exit 1; \
 	cp -r $(EQUIV_STAGES) $$work/in/stages || exit 1; \
+	if [ -n "$(EQUIV_FLOP_NAMES)" ]; then python3 tools/ladder_names.py $$work/in/stages/ladder.txt $(EQUIV_FLOP_NAMES) || exit 1; fi; \
 	{ cat $(EQUIV_JOB); \
 	  printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(SLOW_LIBS) $(MACRO_LIBS) | sed 's/, $$//')"; \
 	  echo "threads: $(VERIFY_THREADS)"; } > $$work/job.yaml; \
@@ -80,3 +85,57 @@ equivalence:
 	  echo "equivalence: failed with exit $$status, verdict '$$verdict', after $$(( $$(date +%s) - start )) s; see $$work/eqcheck.out and report.json"; \
 	  exit 1; \
 	fi
+
+# A long sustained workload outside sign-off's runs: the bench's workload run
+# with LONG_WORKLOAD_CUBES cubes, on the RTL in the project's simulator. It
+# passes when the run ends with BENCH PASS and no failure, and prints the
+# run's FIGURE lines.
+LONG_WORKLOAD_TOOL := poppy
+LONG_WORKLOAD_CUBES ?= 32
+LONG_WORKLOAD_SEED ?= 1
+LONG_WORKLOAD_LOG = $(VERIFY_DIR)/long_workload.log
+design_list = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+LONG_WORKLOAD_FILES = $(wildcard rtl/models/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv $(call design_list,d['files']) \
+  $(call design_list,d['bench']['files'])
+LONG_WORKLOAD_PERIOD_NS = $(call design_list,[str(d['clocks'][0]['period_ns'])])
+
+.PHONY: long-workload
+long-workload:
+	@command -v $(LONG_WORKLOAD_TOOL) > /dev/null || { echo "long-workload: $(LONG_WORKLOAD_TOOL) not found"; exit 1; }
+	@test "$(LONG_WORKLOAD_CUBES)" -ge 32 2> /dev/null || { echo "long-workload: LONG_WORKLOAD_CUBES must be 32 or more"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)
+	@echo "long-workload: $(LONG_WORKLOAD_CUBES) cubes, seed $(LONG_WORKLOAD_SEED), log in $(LONG_WORKLOAD_LOG)"
+	@start=$$(date +%s); \
+	$(PIN) $(LONG_WORKLOAD_TOOL) sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top fec3d_tb $(LONG_WORKLOAD_FILES) \
+	  +test=workload +cubes=$(LONG_WORKLOAD_CUBES) +seed=$(LONG_WORKLOAD_SEED) +period_ns=$(LONG_WORKLOAD_PERIOD_NS) \
+	  > $(LONG_WORKLOAD_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^FIGURE ' $(LONG_WORKLOAD_LOG); \
+	if [ $$status -eq 0 ] && grep -E '^BENCH' $(LONG_WORKLOAD_LOG) | tail -1 | grep -qx 'BENCH PASS' \
+	    && ! grep -qE 'BENCH FAIL|Error|Assertion failed|assertion .*failed' $(LONG_WORKLOAD_LOG) \
+	    && grep -qx "FIGURE cubes $(LONG_WORKLOAD_CUBES)" $(LONG_WORKLOAD_LOG); then \
+	  echo "long-workload: passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -E 'BENCH|Error|rror:|ssertion' $(LONG_WORKLOAD_LOG) | head -20; \
+	  echo "long-workload: failed (exit $$status), see $(LONG_WORKLOAD_LOG)"; exit 1; \
+	fi
+
+# Points where two netlists differ, with registers paired by name and the
+# scan outputs taken off, and the input values that show each difference, as
+# patterns for scripts/eco_cone.py: eco_differences OLD NEW DIR writes
+# DIR/patterns.json and DIR/verdict.txt. Exit 1 (different) and 2 (new
+# registers have no partner) are expected; any other exit, or no report,
+# fails.
+ECO_DIFF_WALL := 600
+eco_differences = work=$$(realpath -m $(3)) && rm -rf $$work && mkdir -p $$work/in && \
+  python3 tools/netlist_without_port.py $(DESIGN) scan_out $(1) $$work/in/old.v && \
+  python3 tools/netlist_without_port.py $(DESIGN) scan_out $(2) $$work/in/new.v && \
+  { echo "input_paths: ['in/old.v', 'in/new.v']"; echo "verilog_design1_top: '$(DESIGN)'"; \
+    echo "verilog_design2_top: '$(DESIGN)'"; echo "registers: paired"; echo "clock: ['clk', 'pclk']"; \
+    echo "control_rule: off"; echo "constants: {scan_en: 0, test_mode: 0}"; echo "max_reported_differences: 1000"; \
+    echo "budget_wall_s: $(ECO_DIFF_WALL)"; echo "threads: $(VERIFY_THREADS)"; echo "report_json: 'report.json'"; \
+    echo "log_file: 'eqcheck.log'"; \
+    printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(SLOW_LIBS) $(MACRO_LIBS) | sed 's/, $$//')"; } > $$work/job.yaml && \
+  ( cd $$work && $(PIN) $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; test $$? -le 2 -a -f report.json ) && \
+  python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" $$work/report.json > $$work/verdict.txt && \
+  python3 tools/witness_patterns.py $$work/patterns.json $$work/report.json
