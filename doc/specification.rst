@@ -178,10 +178,10 @@ synthesis to come nearest to 80,000 placed cells. These were the counts.
      - 16
      - 85,155
      - 96,923 placed, 109,072 routed (taps and fill excluded)
-   * - whole design with spare cells (run 6, layout of commit 5060b07)
+   * - whole design with spare cells (run 6, layout of commit 79da2d8)
      - 16
      - 85,155
-     - 97,619 placed, 109,111 routed (taps and fill excluded)
+     - 98,046 placed, 108,679 routed (taps and fill excluded)
 
 The decoder core alone came to 86,830 cells at 32 lanes, before the rest of
 the design was counted. Half of it was the flip queues, where each of the
@@ -198,8 +198,8 @@ cut to meet the figure. At RTL freeze the pipelining for the placed paths
 and the four-state fixes had added about 7,000 cells, so synthesis gives
 85,155 cells, 6% above the estimate. Placement adds timing and slew repair,
 the ``scan_en`` tree, port buffers and the 590 spare cells, which brings the
-design to 97,619 placed cells. The clock trees and hold repair follow, and
-the routed design has 109,111 cells (run 6, the layout of commit 5060b07;
+design to 98,046 placed cells. The clock trees and hold repair follow, and
+the routed design has 108,679 cells (run 6, the layout of commit 79da2d8;
 taps and fill left out here and below). The scan swap adds no cell, since
 every register is replaced by its scan twin in place.
 
@@ -214,8 +214,8 @@ the synthesis netlist and the routed netlist. Registers, clock gates and
 macros carry their unit in their names. Every other cell takes the unit that
 holds most of the named cells its outputs reach through logic. So the split
 between units is an estimate, and logic counts with the registers that take
-its result: asked by inputs first, the lanes would hold 2,213 cells and the
-z former 16,000. The flop and clock-gate counts and the totals are exact.
+its result: asked by inputs first, the lanes would hold 2,287 cells and the
+z former 16,206. The flop and clock-gate counts and the totals are exact.
 
 .. list-table::
    :header-rows: 1
@@ -234,80 +234,80 @@ z former 16,000. The flop and clock-gate counts and the totals are exact.
      - 1,862
      - 0
      - 6,445
-     - 8,539
-     - 716
-     - 1,083
-     - 137
+     - 8,490
+     - 784
+     - 972
+     - 143
      - 74
    * - cube store, without the z former
      - 3,399
      - 0
      - 11,760
-     - 14,811
-     - 1,940
-     - 854
-     - 291
+     - 14,932
+     - 1,781
+     - 1,126
+     - 279
      - 159
    * - z former
      - 4,782
      - 1
      - 16,956
-     - 21,072
-     - 3,087
-     - 610
-     - 351
+     - 21,299
+     - 3,084
+     - 737
+     - 355
      - 212
    * - decode sequencer
      - 322
      - 0
      - 1,572
-     - 1,824
-     - 145
-     - 91
-     - 30
+     - 1,869
+     - 182
+     - 130
+     - 26
      - 15
    * - decode lanes
      - 272
      - 0
      - 642
-     - 1,012
-     - 69
-     - 262
-     - 39
+     - 1,014
+     - 60
+     - 290
+     - 22
      - 1
    * - update network, without the flip queues
      - 4,444
      - 144
      - 14,703
-     - 17,663
-     - 1,033
-     - 1,552
-     - 517
+     - 17,784
+     - 651
+     - 1,828
+     - 490
      - 219
    * - flip queues
      - 12,244
      - 704
      - 21,668
-     - 27,704
-     - 1,706
-     - 2,682
-     - 1,239
+     - 26,915
+     - 1,807
+     - 1,864
+     - 1,107
      - 586
    * - syndrome stores
      - 1,860
      - 24
      - 7,655
-     - 10,838
-     - 2,110
-     - 1,866
-     - 245
+     - 10,682
+     - 1,563
+     - 1,801
+     - 254
      - 84
    * - lane and network clock gates
      - 0
      - 2
      - 4
-     - 6
-     - 2
+     - 5
+     - 1
      - 0
      - 0
      - 0
@@ -315,19 +315,19 @@ z former 16,000. The flop and clock-gate counts and the totals are exact.
      - 299
      - 1
      - 1,837
-     - 2,920
-     - 658
-     - 312
-     - 48
+     - 2,874
+     - 649
+     - 254
+     - 36
      - 2
    * - reset synchronisers and crossings
      - 482
      - 0
      - 1,516
-     - 1,697
-     - 81
-     - 34
-     - 56
+     - 1,788
+     - 244
+     - 24
+     - 47
      - 23
    * - APB registers
      - 53
@@ -351,37 +351,30 @@ z former 16,000. The flop and clock-gate counts and the totals are exact.
      - 0
      - 0
      - 32
-     - 6
-     - 0
-     - 5
-     - 0
+     - 8
+     - 3
+     - 3
+     - 1
      - 0
    * - all cells
      - 30,019
      - 876
      - 85,155
-     - 109,111
-     - 11,551
-     - 9,357
-     - 2,955
-     - 1,375
-   * - all cells
-     - 30,019
-     - 876
-     - 85,155
-     - 109,111
-     - 11,551
-     - 9,357
-     - 2,955
+     - 108,679
+     - 10,813
+     - 9,035
+     - 2,762
      - 1,375
 
 The flip queues, with 12,244 entry flops and 704 entry clock gates, are a
 quarter of the design. The z former's cube-wide state and the update
 network come next, and these three also take most of the timing repair and
-the clock tree. The syndrome stores take the most hold buffers (1,866),
-since every register-file input needs 50 ps of hold at each corner. Besides
-the units' cells, the layout adds 381 port buffers, and the 40 spare flops
-add to the 30,019 registers of synthesis.
+the clock tree. The flip queues and the syndrome stores take the most hold
+buffers (1,864 and 1,801); every register-file input needs 50 ps of hold at
+each corner. Besides the units' cells, the layout adds 392 port buffers, and
+the 40 spare flops add to the 30,019 registers of synthesis. These counts
+are from run 6; runs of the same RTL differ by a few hundred cells in
+repair and hold buffers (the layout of commit 5060b07 routed 109,111).
 
 ``LANES`` = 32 is still supported. The sequencer, lanes, stores and network
 are written for either value, and the cycle budget below gives its window

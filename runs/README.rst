@@ -84,5 +84,5 @@ rest on the SRAMs' typical-only views are estimates.
      - +9.9 at FF (sign-off)
      - 0
      - 0
-     - 85,155 / 97,619 placed, 109,111 routed (taps and fill excluded, 590 spare cells in), 62.5% of the core
+     - 85,155 / 98,046 placed, 108,679 routed (taps and fill excluded, 590 spare cells in), 62.8% of the core
      - `run 6 <run-06-spares-outline-margin.rst>`_, `whole run 4 <whole-04-signoff.rst>`_, `timing <timing-01-correlation-groups.rst>`_

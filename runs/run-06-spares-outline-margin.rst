@@ -54,10 +54,12 @@ Run 6 is the layout of commit 79da2d8 (``build/fec3d``). Whole sign-off run
 from a clean checkout with the same digests. Its own checks on that layout,
 each run once in the working tree and again in the clean checkout:
 
-- ``make own-checks``: SLVT 5.7% of 109,111 cells, starting utilisation
-  56.0% on the fixed outline, final utilisation 62.5%, clock tree at most
-  65.0 ps at SS (limit 80), port registers within 13.8 ps of the tree's mean
+- ``make own-checks``: SLVT 11.6% of 108,679 cells, starting utilisation
+  56.0% on the fixed outline, final utilisation 62.8%, clock tree at most
+  65.0 ps at SS (limit 80), port registers within 12.4 ps of the tree's mean
   at SS, latest ``scan_en`` arrival 720.0 ps at SS over 30,935 SE pins.
+  (Layout 6c had 5.7% SLVT of 109,111 cells: the repair of each layout
+  differs.)
 - ``make scan-sim``: all 32 chains shift, spare flops included (10 s).
 - ``make xcheck``: passed.
 - ``make equivalence``: the routed netlist is equivalent to the RTL (93 s on

@@ -94,10 +94,10 @@ Own checks (the rest of ``make signoff``)
     own checks: passed
     make signoff: passed
 
-``make own-checks`` gave SLVT 5.7%, starting utilisation 56.0%, the clock
-trees at most 65.0 ps at SS against the SDC's 80 ps, port registers within
-13.8 ps of the tree's mean, and the latest ``scan_en`` arrival at 720.0 ps
-of the 10 ns shift period.
+``make own-checks`` gave SLVT 11.6% of 108,679 cells, starting utilisation
+56.0%, the clock trees at most 65.0 ps at SS against the SDC's 80 ps, port
+registers within 12.4 ps of the tree's mean, and the latest ``scan_en``
+arrival at 720.0 ps of the 10 ns shift period.
 
 Setup at SS is +33.0 ps at sign-off against +24.7 ps in the project's checks
 on the same SPEF. The two timers disagree on the sequencer's
