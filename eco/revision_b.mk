@@ -3,7 +3,8 @@
 #   make revision-b-sources | revision-b-bench | revision-b-unconverged
 #
 # The patches apply in order to a copy under $(BUILD)/revision_b/src, so the
-# frozen sources stay as they are. The bench is built with Verilator as
+# frozen sources stay as they are, and $(BUILD)/revision_b/design.json names
+# the copy's files for sign-off. The bench is built with Verilator as
 # sign-off builds it and runs once for each run that design.json lists.
 
 REVB_DIR := $(abspath $(BUILD))/revision_b
@@ -35,15 +36,23 @@ $(REVB_DIR)/sources.stamp: $(REVB_PATCHES) design.json $(wildcard rtl/*.sv rtl/m
 	cd $(REVB_SRC) && for patch_file in $(REVB_PATCHES); do \
 	  patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$$patch_file || exit 1; \
 	done
+	python3 -c "import json, sys; \
+	  design = json.load(open(sys.argv[1] + '/design.json')); \
+	  design['files'] = [sys.argv[1] + '/' + path for path in design['files']]; \
+	  design['bench']['files'] = [sys.argv[1] + '/' + path for path in design['bench']['files']]; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(REVB_SRC) $(REVB_DIR)/design.json
 	touch $@
 
-# bench, every run of design.json
+# Bench, every run of design.json, with the white-box assertions bound in. Sign-off's
+# bench may not reach inside the design, so design.json does not list them.
+REVB_ASSERTIONS := $(wildcard tb/fec3d_assertions.sv)
+
 $(REVB_DIR)/bench/bench: $(REVB_DIR)/sources.stamp
 	rm -rf $(REVB_DIR)/bench
 	mkdir -p $(REVB_DIR)/bench
 	cd $(REVB_SRC) && taskset -c $(REVB_CPUS) verilator $(VERILATOR_OPTIONS) --cc --main --exe --prefix Vbench \
 	  --top-module $(REVB_BENCH_TOP) -o bench --Mdir $(REVB_DIR)/bench -Itb -Irtl \
-	  $(REVB_MODELS:%=$(CURDIR)/%) $(REVB_RTL) $(REVB_BENCH) > $(REVB_DIR)/bench/verilate.log 2>&1
+	  $(REVB_MODELS:%=$(CURDIR)/%) $(REVB_RTL) $(REVB_BENCH) $(REVB_ASSERTIONS) > $(REVB_DIR)/bench/verilate.log 2>&1
 	taskset -c $(REVB_CPUS) $(MAKE) -s -C $(REVB_DIR)/bench -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(REVB_DIR)/bench/build.log 2>&1
 
 revision-b-bench: $(REVB_DIR)/bench/bench
@@ -54,6 +63,7 @@ revision-b-bench: $(REVB_DIR)/bench/bench
 	    +period_ns=$(REVB_PERIOD_NS) > $$log 2>&1 ); \
 	  if grep -q "^BENCH PASS" $$log && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
 	    echo "revision B $$run: pass"; \
+	    grep -h "^FIGURE idle_stopped_cubes" $$log || true; \
 	  else \
 	    echo "revision B $$run: FAIL, see $$log"; failed=1; \
 	  fi; \
@@ -73,3 +83,155 @@ revision-b-unconverged: $(REVB_DIR)/sources.stamp eco/unconverged_tb.sv
 	  log=$(REVB_DIR)/unconverged/run.log; \
 	  if grep -q "^BENCH PASS" $$log && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then echo "revision B unconverged count: pass"; \
 	  else grep -e "CHECK FAIL" -e "BENCH" $$log; exit 1; fi
+
+# ECOs on the routed database
+#
+#   make eco-a   ECO a on revision A's routed database, in $(BUILD)_eco_a
+#   make eco-b   ECO b on that, which gives revision B, in $(BUILD)_revb
+#   make eco-equivalence-a | eco-equivalence-b | eco-macros-a | eco-macros-b
+#
+# Each round synthesises its patched RTL, finds the points that differ from
+# the synthesis of the database's own RTL, cuts their cones at nets that the
+# routed netlist already has, and maps that patch onto the spare cells'
+# types. The routed netlist with the patch is then checked against the new
+# synthesis; a difference joins the patterns of the cut, which is made again.
+# (The other mappings of the patch are proved equal to it by synthesis
+# itself.) The round's ECO script then changes the routed database, timing
+# repair follows where a path needs it, and then come the final database,
+# DEF, netlist and GDS.
+
+# ECO a starts from revision A's build, whose synthesis is the old side of
+# its difference
+ECO_START ?= $(BUILD)
+ECO_START_SYNTH ?= $(ECO_START)/synth/$(DESIGN).v
+ECO_A_BUILD ?= $(BUILD)_eco_a
+ECO_B_BUILD ?= $(BUILD)_revb
+ECO_A_PATCHES := eco/idle_stop.patch
+ECO_B_PATCHES := eco/idle_stop.patch eco/unconverged_count.patch $(wildcard eco/testbench.patch)
+
+# the spare clusters' gate types, all LVT
+SPARE_CELLS := INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO22x1 NAND3x1 NOR3x1
+SPARE_CELLS := $(SPARE_CELLS:%=%_ASAP7_75t_L)
+SPARE_LIBS := $(filter %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_211120.lib.gz,$(SLOW_LIBS))
+export SPARE_CELLS SPARE_LIBS
+
+# The patch is also mapped with these types left out (comma-separated, one
+# mapping each), since a cluster holds few of each and an area-first mapping
+# leans on AND and OR gates. The ECO script takes the mapping that needs the
+# fewest new cells.
+ECO_SYNTH_BARRED := AND2x2_ASAP7_75t_L,OR2x2_ASAP7_75t_L \
+  AND2x2_ASAP7_75t_L,OR2x2_ASAP7_75t_L,AO22x1_ASAP7_75t_L,AOI22x1_ASAP7_75t_L,OAI22x1_ASAP7_75t_L
+
+ECO_A_RTL = $(call eco_rtl_files,$(ECO_A_BUILD))
+ECO_B_RTL = $(call eco_rtl_files,$(ECO_B_BUILD))
+eco_rtl_files = $(1)/src/rtl/fec3d_pkg.sv $(patsubst rtl/%,$(1)/src/rtl/%,$(filter-out rtl/fec3d_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# eco_sources BUILD, PATCHES: the patched copy of the RTL and bench, and a
+# design file whose paths lead into it, for sign-off
+define eco_sources
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r rtl tb design.json $(1)/src/
+	cd $(1)/src && for patch_file in $(2); do \
+	  patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$$patch_file || exit 1; \
+	done
+	python3 -c "import json, os, sys; \
+	  root = os.path.relpath(sys.argv[1], '.'); \
+	  design = json.load(open(os.path.join(sys.argv[1], 'design.json'))); \
+	  move = lambda path: os.path.join(root, path) if path.startswith(('rtl/', 'tb/')) else path; \
+	  design['files'] = [move(path) for path in design['files']]; \
+	  design['bench']['files'] = [move(path) for path in design['bench']['files']]; \
+	  json.dump(design, open(os.path.join(sys.argv[1], 'design.json'), 'w'), indent=2)" $(1)/src
+	touch $(1)/src/sources.stamp
+endef
+
+# eco_round BUILD, START, OLD SYNTHESIS, SCRIPT: from the patched sources to
+# the final database, DEF, netlist and GDS of the round
+define eco_round
+	$(MAKE) synth BUILD=$(1) RTL_FILES="$(call eco_rtl_files,$(1))"
+	@echo "eco: points that differ from $(3)"
+	@$(call eco_differences,$(3),$(1)/synth/$(DESIGN).v,$(1)/differences)
+	@rm -rf $(1)/patch && mkdir -p $(1)/patch
+	@patterns=$(1)/differences/patterns.json; \
+	for round in 1 2 3 4; do \
+	  echo "eco: patch, round $$round, logs in $(1)/patch"; \
+	  python3 scripts/eco_cone.py cone --lib $(SLOW_LIBS) $(MACRO_LIBS) --routed $(2)/final/$(DESIGN).v \
+	    --new $(1)/synth/$(DESIGN).v --def $(2)/final/$(DESIGN).def --patterns $$patterns \
+	    --ignore-ports 'scan_out*' --out $(1)/patch > $(1)/patch/cone.log 2>&1 || { tail -20 $(1)/patch/cone.log; exit 1; }; \
+	  grep -E '^(changed|substitute)' $(1)/patch/cone.log; \
+	  $(call run_eco_synth,$(1)/patch,$(1)/patch/synth.log) || { tail -20 $(1)/patch/synth.log; exit 1; }; \
+	  python3 scripts/eco_cone.py plan --patch $(1)/patch/patch_mapped.v --out $(1)/patch || exit 1; \
+	  python3 scripts/eco_cone.py patched --lib $(SLOW_LIBS) $(MACRO_LIBS) --routed $(2)/final/$(DESIGN).v \
+	    --top $(DESIGN) --out $(1)/patch || exit 1; \
+	  $(call eco_differences,$(1)/patch/patched.v,$(1)/synth/$(DESIGN).v,$(1)/patch/check_$$round) || exit 1; \
+	  verdict=$$(cat $(1)/patch/check_$$round/verdict.txt); \
+	  echo "eco: the routed netlist with the patch against the new synthesis: $$verdict"; \
+	  if [ "$$verdict" = EQUIVALENT ]; then break; fi; \
+	  if [ $$round = 4 ]; then echo "eco: the patch still differs after 4 rounds"; exit 1; fi; \
+	  patterns="$$patterns $(1)/patch/check_$$round/patterns.json"; \
+	done
+	@variant=0; for barred in $(ECO_SYNTH_BARRED); do \
+	  variant=$$((variant + 1)); \
+	  PATCH_NAME=patch_mapped_$$variant SPARE_BARRED="$$(echo $$barred | tr , ' ')" \
+	    $(call run_eco_synth,$(1)/patch,$(1)/patch/synth_$$variant.log) || { tail -20 $(1)/patch/synth_$$variant.log; exit 1; }; \
+	  python3 scripts/eco_cone.py plan --patch $(1)/patch/patch_mapped_$$variant.v --out $(1)/patch \
+	    --plan $(1)/patch/patch_plan_$$variant.tcl || exit 1; \
+	done
+	@mkdir -p $(1)/eco
+	@echo "eco: $(4) on $(2)/final/$(DESIGN).odb, log in $(1)/eco/eco.log"
+	FLOW_BUILD=$(1) ECO_START=$(2)/final/$(DESIGN).odb ECO_PLAN="$$(ls $(1)/patch/patch_plan*.tcl)" \
+	  $(call run_layout,$(4),$(1)/eco/eco.log) || { tail -20 $(1)/eco/eco.log; exit 1; }
+	@cat $(1)/eco/summary.txt
+	@mkdir -p $(1)/eco_timing
+	@if awk '/^setup WNS/ { exit !($$3 < 0) }' $(1)/eco/summary.txt; then \
+	  echo "eco: setup misses at the slow corner, timing ECO, log in $(1)/eco_timing/slow.log"; \
+	  FLOW_BUILD=$(1) CORNER=SS ECO_INPUT=$(1)/eco/routed.odb ECO_OUTPUT=$(1)/eco_timing/slow.odb \
+	    $(call run_layout,flow/eco_timing.tcl,$(1)/eco_timing/slow.log) || { tail -20 $(1)/eco_timing/slow.log; exit 1; }; \
+	else \
+	  cp $(1)/eco/routed.odb $(1)/eco_timing/slow.odb; \
+	fi
+	@echo "eco: hold at the fast corner, log in $(1)/eco_timing/eco_timing.log"
+	FLOW_BUILD=$(1) CORNER=FF ECO_INPUT=$(1)/eco_timing/slow.odb ECO_OUTPUT=$(1)/eco_timing/routed.odb \
+	  $(call run_layout,flow/eco_timing.tcl,$(1)/eco_timing/eco_timing.log) || { tail -20 $(1)/eco_timing/eco_timing.log; exit 1; }
+	@mkdir -p $(1)/final $(1)/gds $(1)/place
+	cp $(2)/place/chains.txt $(1)/place/chains.txt
+	FLOW_BUILD=$(1) $(call run_layout,flow/final.tcl,$(1)/final/final.log) || { tail -20 $(1)/final/final.log; exit 1; }
+	$(call run_gds,$(1)/final,$(1)/gds/gds.log) || { tail -20 $(1)/gds/gds.log; exit 1; }
+	@cat $(1)/final/summary.txt
+endef
+
+.PHONY: eco-a eco-b eco-equivalence-a eco-equivalence-b eco-macros-a eco-macros-b
+
+$(ECO_A_BUILD)/src/sources.stamp: $(ECO_A_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv)
+	$(call eco_sources,$(ECO_A_BUILD),$(ECO_A_PATCHES))
+
+$(ECO_B_BUILD)/src/sources.stamp: $(ECO_B_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv)
+	$(call eco_sources,$(ECO_B_BUILD),$(ECO_B_PATCHES))
+
+ECO_A_INPUTS := eco/idle_stop.tcl flow/eco.tcl flow/eco_timing.tcl flow/final.tcl scripts/eco_cone.py tools/eco_synth.tcl
+ECO_B_INPUTS := eco/unconverged_count.tcl flow/eco.tcl flow/eco_timing.tcl flow/final.tcl scripts/eco_cone.py tools/eco_synth.tcl
+
+$(ECO_A_BUILD)/final/$(DESIGN).gds: $(ECO_A_BUILD)/src/sources.stamp $(ECO_START)/final/$(DESIGN).odb $(ECO_A_INPUTS)
+	$(call eco_round,$(ECO_A_BUILD),$(ECO_START),$(ECO_START_SYNTH),eco/idle_stop.tcl)
+
+$(ECO_B_BUILD)/final/$(DESIGN).gds: $(ECO_B_BUILD)/src/sources.stamp $(ECO_A_BUILD)/final/$(DESIGN).gds $(ECO_B_INPUTS)
+	$(call eco_round,$(ECO_B_BUILD),$(ECO_A_BUILD),$(ECO_A_BUILD)/synth/$(DESIGN).v,eco/unconverged_count.tcl)
+
+# ECO a starts only from revision A's signed-off layout: a rebuild of A
+# whose DEF or GDS differs from signoff/revision_a.digests stops it.
+eco-a: $(if $(filter $(BUILD),$(ECO_START)),revision-a-check) $(ECO_A_BUILD)/final/$(DESIGN).gds
+eco-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
+
+# each round's routed netlist against its patched RTL, scan held off
+eco-equivalence-a:
+	$(MAKE) equivalence BUILD=$(ECO_A_BUILD) RTL_FILES="$(ECO_A_RTL)"
+
+eco-equivalence-b:
+	$(MAKE) equivalence BUILD=$(ECO_B_BUILD) RTL_FILES="$(ECO_B_RTL)" EQUIV_FLOP_NAMES=$(ECO_B_BUILD)/eco/registers.txt
+
+# every macro keeps its place and orientation through the round
+eco-macros-a:
+	python3 scripts/check_macros.py $(ECO_START)/final/$(DESIGN).def $(ECO_A_BUILD)/final/$(DESIGN).def --lef $(MACRO_LEFS)
+
+eco-macros-b:
+	python3 scripts/check_macros.py $(ECO_A_BUILD)/final/$(DESIGN).def $(ECO_B_BUILD)/final/$(DESIGN).def --lef $(MACRO_LEFS)
