@@ -22,3 +22,9 @@ scale_picture = $(IMAGE_TOOL) $(1) -resize 1200x -colors 64 $(2) >> $(3) 2>&1
 # 253 pF on run 6 and setup 9 ps short (tools/README.rst).
 EXTRACT_TOOL := openroad
 run_extract = $(PIN) $(EXTRACT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
+
+# mark_picture FULL MARKS IMAGE LOG: a box round each changed cell of an ECO
+# picture, then scaled as the other pictures are
+mark_picture = $(IMAGE_TOOL) $(1) -fill none -stroke red -strokewidth 8 \
+    -draw "$$(sed 's/^/rectangle /' $(2) | tr '\n' ' ')" $(1).marked.png >> $(4) 2>&1 && \
+  $(call scale_picture,$(1).marked.png,$(3),$(4))
