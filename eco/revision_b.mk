@@ -235,3 +235,20 @@ eco-macros-a:
 
 eco-macros-b:
 	python3 scripts/check_macros.py $(ECO_A_BUILD)/final/$(DESIGN).def $(ECO_B_BUILD)/final/$(DESIGN).def --lef $(MACRO_LEFS)
+
+# Pictures of each round: the area round the changed cells, each in a red
+# box, into runs/ (generated; flow/eco_picture.tcl, then mark_picture)
+.PHONY: eco-picture-a eco-picture-b
+eco_cells = awk '$$1 == "register" { print $$4; next } $$3 == "on" || $$3 == "new" { print $$4 }' $(1)/eco/patch.txt > $(1)/eco/changed_cells.txt
+define eco_picture
+	$(call eco_cells,$(1))
+	PICTURE_DEF=$(1)/final/$(DESIGN).def PICTURE_FILE=$(1)/eco/picture.png ECO_CELLS=$(1)/eco/changed_cells.txt \
+	  $(call run_picture,flow/eco_picture.tcl,$(1)/eco/picture.log)
+	$(call mark_picture,$(1)/eco/picture.png,$(1)/eco/picture.png.marks,$(2),$(1)/eco/picture.log)
+endef
+
+eco-picture-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
+	$(call eco_picture,$(ECO_A_BUILD),$(RUNS_DIR)/$(DESIGN)_eco_a.png)
+
+eco-picture-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
+	$(call eco_picture,$(ECO_B_BUILD),$(RUNS_DIR)/$(DESIGN)_revb.png)
