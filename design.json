@@ -79,7 +79,8 @@
       "+test=apb",
       "+test=resets",
       "+test=reset_cdc",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=last_step"
     ]
   },
   "spec": "doc/specification.rst",

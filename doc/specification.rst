@@ -1515,7 +1515,7 @@ Verification
 The self-checking testbench (``tb/``) drives the ports, checks every output
 cube bit for bit against the reference model at the pass count that the
 block reports, and checks the timing of each window against the rules
-above. Its ten runs are listed in ``design.json``. The workload run gives the
+above. Its eleven runs are listed in ``design.json``. The workload run gives the
 figures that sign-off holds to the goals (cube interval, latency, overruns,
 missed iterations, bit-error ratio) and the activity for the power figure.
 Sign-off runs the testbench on the RTL and on the synthesised and routed
@@ -1573,11 +1573,241 @@ taken-request flag inverted, ``CTRL_BUSY`` changes only in the ``pclk``
 cycle before a core reset reaches the APB side, where it already depends on
 whether an even or odd number of transfers came before.
 
-With seed 3 the draw over all modules keeps exactly the 26 of 30 that the
-check needs, so it has no margin. Some kills rest on narrow cases: the queue
-chase of ``+test=rmw_same_entry`` reaches only queue 0 at a head-to-tail
-distance of 32, the last-step forwarding of the early commit only queues 1
-to 3, and the one-cycle pass check only lane 0 at 16 lanes.
+The testbench has eleven runs. ``+test=last_step`` sends one cube for each
+lane whose only error that lane corrects in the last read step of the first
+pass, so the first pass of every cube must take exactly 4,096 / ``LANES`` + 11
+cycles (267 with 16 lanes).
+
+``+test=rmw_same_entry`` starts with seven flip-queue chases. In each, the
+first pass fills the queues with committed flips, and the second pass sends a
+burst into them while the appliers take the committed ones, so the tail runs
+ahead of the head. Whenever the two are a multiple of 16 slots apart, a flip
+enters at the head's offset in another group of slots while the head's own
+flip leaves through the first read level. Over the seven chases every queue
+meets such a crossing at these distances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - queue
+     - head-to-tail distances met with the head's flip committed
+   * - 0
+     - 16, 32, 48, 64, 80, 96, 112, 128, 144
+   * - 1
+     - 16, 32, 48, 64, 80, 96, 112, 128, 144
+   * - 2
+     - 16, 48, 64, 80, 96, 112, 128, 144
+   * - 3
+     - 16, 32, 64, 80, 96, 112, 128, 144
+
+``+test=burst`` ends with four cubes whose x and y passes are slowed by
+crossing updates that meet one syndrome bank, and whose errors in held
+squares (as in ``+test=rmw_same_entry``) only the second x pass can
+correct, in the read steps at which the window's end cuts that pass. Flips are then still
+entering the queues in the cycle of the cut and in the cycle after it, when
+the tails move back. Over the four cubes each queue is offered a flip in that
+second cycle.
+
+``+test=overrun`` commits two cubes early, one filling queue 0 and one
+filling queue 1, and each sends one flip in the last read step into every
+other queue. Each of these flips enters an empty queue already committed, so
+all four queues must forward it from the push to the first read level.
+
+Long workload
+-------------
+
+``make long-workload`` runs the testbench's workload run with 32 cubes in the
+simulator, outside the runs of sign-off, and prints its FIGURE lines. The
+testbench takes the cube count from ``+cubes``, which the sign-off run does
+not set, so that run keeps its six cubes. The idle gaps of the six-cube run
+repeat for every six cubes. ``LONG_WORKLOAD_CUBES`` sets a larger count and
+``LONG_WORKLOAD_SEED`` another seed. The target fails unless the run ends
+with BENCH PASS, reports no failure and brings out every cube.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - FIGURE (workload, seed 1)
+     - 32 cubes
+     - 256 cubes
+   * - ``cube_interval_cycles``
+     - 2,048
+     - 2,048
+   * - ``latency_cycles``
+     - 4,098
+     - 4,098
+   * - ``overruns``
+     - 0
+     - 0
+   * - ``missed_iterations``
+     - 0
+     - 0
+   * - ``pre_fec_ber_ppm``
+     - 2,030.8
+     - 2,032.2
+   * - ``load_cycles``
+     - 266
+     - 266
+   * - ``first_pass_cycles`` (largest)
+     - 289
+     - 296
+   * - ``passes_end_cycle`` (largest)
+     - 1,883
+     - 1,892
+   * - ``queue_peak`` (largest)
+     - 153
+     - 153
+
+In the 32-cube run the first pass took 267 to 289 cycles, the queue peaks
+were 119 to 153, 15 cubes converged after five passes and 17 after six, and
+the last sixth pass ended in window cycle 1,885. The 256-cube run gave 266 to
+296 cycles, peaks of 117 to 153, 170 and 86 cubes, and 1,892. The runs took about 10
+and 23 seconds (``make long-workload LONG_WORKLOAD_CUBES=256`` for the
+second, at commit 8f43074 with the bench's cube-count plusarg). The timing model at 2e-3 gives a mean first pass
+of 274.9 cycles and a 99.99th percentile of 310, so both runs lie inside its
+distribution.
+
+Assertions
+----------
+
+``tb/fec3d_assertions.sv`` binds white-box assertions into the design's
+modules. Sign-off's bench may not reach inside the design (a ``bind`` in a
+listed bench file fails its design check, item ``bench/inside``), and its
+mutants are planted in a flattened copy of the RTL in which these modules no
+longer exist. The assertions are therefore not listed in ``design.json`` and
+do not count towards sign-off's mutant figures. ``make bench-assertions``
+builds them into every run on revision A's RTL and ``make revision-b-bench``
+into every run on revision B's, and a failed assertion is a
+bench error, so the run ends with ``BENCH FAIL``.
+
+Each assertion states the invariant that one of the survivors in `Mutants that
+no port shows`_ breaks. Each was seen to fail on a copy of the RTL with that
+mutant planted by hand in the same instance that sign-off names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - module
+     - assertion
+     - survivor that breaks it
+   * - ``z_former``
+     - every read of the z load is requested with the flip appliers held off
+     - loading flag stuck at 0
+   * - ``flip_applier``
+     - the write phase only follows a read phase of a held flip
+     - phase test inverted, holding condition stuck at 0
+   * - ``flip_applier``
+     - the applier is not ready in the read cycle of a held flip
+     - ready flag stuck at 1
+   * - ``clock_gate``
+     - every gate is open while its domain is in reset
+     - reset of a flip-queue entry's gate lost
+   * - ``decode_lane``
+     - the write-back flag is clear in the cycle after a reset or a flush
+     - flag not cleared by reset or flush
+   * - ``syndrome_bank``
+     - no lane read is pending in the cycle after a reset
+     - read-pending reset value 1
+   * - ``syndrome_store``
+     - with 16 lanes, banks 0 and 1 are read only at even steps, 2 and 3 only
+       at odd steps
+     - z-store bank read at even steps
+   * - ``flip_queue``
+     - no entry is written in the cycle of a drop
+     - push not held off by the drop
+   * - ``config_handshake``
+     - the taken-request flag is 0 in the cycle after a core-side reset
+     - its reset value inverted
+   * - ``decode_sequencer``
+     - the window's timing result changes only in the cycle after the window
+       closes
+     - load condition of the first-pass-end figure inverted
+
+The lane's write-back assertion fails only from a start of all ones (the
+start that sign-off's mutant runs use, ``+verilator+rand+reset+1``), because
+no run has a correction in the cycle of a flush. The queue's assertion fails
+in ``+test=burst``, on each of the four queues.
+
+Revision B's bench adds one assertion: from two cycles after a cube
+converges before its last pass until the next window starts, the lane and
+network clock-gate enables are low. On revision A's RTL, which runs the
+passes after convergence, it fails in the first converged cube of
+``+test=workload``. That run prints ``FIGURE idle_stopped_cubes``, the number
+of cubes that converged before their last pass and so stopped early (5 of
+the 6 cubes), and the assertion counts the same number of stops.
+
+Mutant figures
+--------------
+
+Sign-off's mutant check gave these figures. Each line is one run of
+``signoff run signoff/fec3d.toml --only bench,mutants,coverage`` (``--seed N``
+for the second and third) on the frozen RTL, or of the same command with a
+configuration whose design file names revision B's patched copy
+(``make revision-b-sources`` writes it beside the copy). The runs of the
+default seed, seed 2, the first of seed 3 and revision B's default seed had
+the bench of this section without the four cut-in-flight cubes of
+``+test=burst``, which were added afterwards. Those cubes come after the
+others in their run, so they can only add failures, and every survivor below
+changes nothing at the ports. Revision B's seed 3 draw holds one mutant in
+the added logic (the ``RECENT`` bit of the unconverged count), which
+``+test=converge_late`` catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - default seed
+     - 30 of 30 (1 equivalent)
+     - 17 of 20 (1 equivalent)
+     - first-pass-end load condition, read-pending reset value, applier
+       phase test
+   * - seed 2
+     - 29 of 30
+     - 20 of 20 (1 equivalent)
+     - z former loading flag
+   * - seed 3
+     - 26 of 30 (1 equivalent)
+     - 17 of 20 (2 equivalent, 1 set aside)
+     - applier ready flag, flip-queue entry gate reset, lane write-back flag,
+       handshake taken-request reset value; in control logic z-store bank
+       read at even steps, applier holding condition, push not held off by
+       the drop
+   * - seed 3, with the cut-in-flight cubes
+     - 26 of 30 (1 equivalent)
+     - 17 of 20 (2 equivalent, 1 set aside)
+     - the same seven
+   * - revision B, default seed
+     - 30 of 30 (1 equivalent)
+     - 17 of 20 (2 equivalent)
+     - first-pass-end load condition, read-pending reset value, applier
+       phase test
+   * - revision B, seed 3
+     - 26 of 30 (1 equivalent)
+     - 17 of 20 (2 equivalent, 1 set aside)
+     - the seven of revision A's seed 3
+
+Coverage was 97.95% of lines (1,051 of 1,073) and 99.26% of branches (404 of
+407) in each run on revision A, and 97.96% (1,058 of 1,080) and 99.27% (408
+of 411) on revision B, whose added lines are all covered. The eleven runs
+took 26 to 31 s together in those runs (``rtl_simulation_s``), and 24.0 to
+34.6 s with the cut-in-flight cubes on a shared machine, within the 40 s that
+``design.json`` allows.
+
+With seed 3 the draw over all modules still keeps exactly the 26 of 30 that
+the check needs. Every survivor of the three draws is one of those listed in
+`Mutants that no port shows`_, and each breaks one of the assertions above.
+The kills that rested on narrow cases before now come from the wider runs:
+in the seed 3 draw the lane-buffer load of lane 0 is caught by
+``+test=last_step``, the first read level's group address of queue 0 by the
+chases of ``+test=rmw_same_entry``, and the push forwarding of queue 2 by the
+early commits of ``+test=overrun``.
 
 Estimates
 =========

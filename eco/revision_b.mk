@@ -84,6 +84,33 @@ revision-b-unconverged: $(REVB_DIR)/sources.stamp eco/unconverged_tb.sv
 	  if grep -q "^BENCH PASS" $$log && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then echo "revision B unconverged count: pass"; \
 	  else grep -e "CHECK FAIL" -e "BENCH" $$log; exit 1; fi
 
+# Revision A's bench with the white-box assertions bound in, every run of
+# design.json. Sign-off's bench may not reach inside the design, so the
+# assertions run here and in revision-b-bench only.
+BENCH_ASSERTIONS_DIR := $(abspath $(BUILD))/bench_assertions
+
+.PHONY: bench-assertions
+bench-assertions:
+	rm -rf $(BENCH_ASSERTIONS_DIR)
+	mkdir -p $(BENCH_ASSERTIONS_DIR)
+	taskset -c $(REVB_CPUS) verilator $(VERILATOR_OPTIONS) --cc --main --exe --prefix Vbench \
+	  --top-module $(REVB_BENCH_TOP) -o bench --Mdir $(BENCH_ASSERTIONS_DIR) -Itb -Irtl \
+	  $(REVB_MODELS) $(REVB_RTL) $(REVB_BENCH) $(REVB_ASSERTIONS) > $(BENCH_ASSERTIONS_DIR)/verilate.log 2>&1
+	taskset -c $(REVB_CPUS) $(MAKE) -s -C $(BENCH_ASSERTIONS_DIR) -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(BENCH_ASSERTIONS_DIR)/build.log 2>&1
+	@test -n "$(REVB_ASSERTIONS)" || { echo "bench-assertions: no assertion file"; exit 1; }
+	@failed=0; \
+	for run in $(REVB_RUNS); do \
+	  log=$(BENCH_ASSERTIONS_DIR)/run.$$(echo $$run | tr -d '+').log; \
+	  taskset -c $(REVB_CPUS) $(BENCH_ASSERTIONS_DIR)/bench +verilator+seed+1 $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(REVB_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
+	    echo "assertions $$run: pass"; \
+	  else \
+	    echo "assertions $$run: FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # ECOs on the routed database
 #
 #   make eco-a   ECO a on revision A's routed database, in $(BUILD)_eco_a

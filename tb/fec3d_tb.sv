@@ -477,7 +477,7 @@ module fec3d_tb;
         if (monitor.last_quiet_from == 0) begin
           wrong |= first_end != load + pass_cycles;
         end
-        if (monitor.last_name == LAST_STEP_CUBE) begin
+        if (monitor.last_name.substr(0, LAST_STEP_CUBE.len() - 1) == LAST_STEP_CUBE) begin
           wrong |= first_end != load + pass_cycles + LAST_STEP_EXTRA_CYCLES;
         end
         if (!monitor.last_overrun && monitor.last_quiet_from <= 1) begin
@@ -618,13 +618,15 @@ module fec3d_tb;
     int cubes;
     int gaps[6];
     cubes = 6;
+    void'($value$plusargs("cubes=%d", cubes));
+    edge_limit += 64'(cubes - 6) * 2100;
     gaps = '{0, 0, 0, 1 + random.below(15), 0, random.below(16)};
     load_exact = 1'b1;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
     fork
       begin
         for (int index = 0; index < cubes; index++) begin
-          send_cube(new_cube($sformatf("workload%0d", index), 525 + random.below(16)), gaps[index]);
+          send_cube(new_cube($sformatf("workload%0d", index), 525 + random.below(16)), gaps[index % 6]);
         end
         driver.idle(1);
       end
@@ -647,25 +649,27 @@ module fec3d_tb;
     end
   endtask
 
-  // One error in each x-line of the last twelve planes whose flips go to cube bank 0, 192
-  // in all. The first pass fills that bank's queue near its end, where the cycles left
-  // cover every line still to come, so it must be committed early and complete.
-  function automatic reference_cube late_queue_cube();
+  // One error in each x-line of the twelve planes up to last_plane whose flips go to cube
+  // bank fill_bank, 192 in all. The first pass fills that bank's queue near its end, where
+  // the cycles left cover every line still to come, so it must be committed early and
+  // complete.
+  function automatic reference_cube late_queue_cube(int fill_bank, int last_plane);
     reference_cube cube;
-    cube = new(.cube_name("early_commit"));
+    cube = new(.cube_name($sformatf("early_commit%0d", fill_bank)));
     cube.encode(random, 1'b0);
-    for (int z = 52; z < SIDE; z++) begin
+    for (int z = last_plane - 11; z <= last_plane; z++) begin
       for (int y = 0; y < SIDE; y++) begin
-        if ((y / 4 + z) % 4 == 0) begin
+        if ((y / 4 + z) % 4 == fill_bank) begin
           cube.flip(random.below(SIDE), y, z);
         end
       end
     end
 
     // One error in each other bank in the last read step, read after the early commit, so
-    // that its flip enters an empty queue committed and leaves in the next cycles
+    // that its flip enters an empty queue committed and leaves in the next cycles. Queue 1
+    // fills only after plane 63's bank-0 lines have been read unless its planes end at 61.
     for (int y = 48; y < SIDE; y += 4) begin
-      if ((y / 4 + 63) % 4 != 0) begin
+      if ((y / 4 + 63) % 4 != fill_bank) begin
         cube.flip(random.below(SIDE), y + random.below(4), 63);
       end
     end
@@ -673,7 +677,8 @@ module fec3d_tb;
     return cube;
   endfunction
 
-  // High BER: cubes leave with the passes they completed, checked at that count. Six
+  // High BER: cubes leave with the passes they completed, checked at that count. Two
+  // early commits, filling queues 0 and 1, send a last-step flip into each other queue. Six
   // more cubes cut in their first pass take OVERRUNS past 8 before the last cube.
   task automatic run_overrun();
     int counts[4];
@@ -685,7 +690,8 @@ module fec3d_tb;
         for (int index = 0; index < 3; index++) begin
           send_cube(new_cube($sformatf("overrun%0d", index), counts[index]), 0);
         end
-        send_cube(late_queue_cube(), 0);
+        send_cube(late_queue_cube(0, 63), 0);
+        send_cube(late_queue_cube(1, 61), 0);
         repeated = new_cube("overrun_repeated", counts[1]);
         for (int index = 0; index < OVERRUNS_REPEATED; index++) begin
           send_cube(repeated, 0);
@@ -694,12 +700,15 @@ module fec3d_tb;
         driver.idle(1);
       end
       begin
-        follow_cubes(4);
-        if (monitor.last_overrun || last_peak < 175) begin
-          bench_log::error($sformatf("early_commit: overrun %0b, queue peak %0d; a full queue committed early must let the pass complete",
-                                     monitor.last_overrun, last_peak));
+        follow_cubes(3);
+        for (int index = 4; index < 6; index++) begin
+          follow_cubes_from(index, index);
+          if (monitor.last_overrun || last_peak < 175) begin
+            bench_log::error($sformatf("%s: overrun %0b, queue peak %0d; a full queue committed early must let the pass complete",
+                                       monitor.last_name, monitor.last_overrun, last_peak));
+          end
         end
-        follow_cubes_from(5, 5 + OVERRUNS_REPEATED);
+        follow_cubes_from(6, 6 + OVERRUNS_REPEATED);
       end
     join
     wait_drained();
@@ -714,14 +723,19 @@ module fec3d_tb;
 
   // 32 corrections into one cube word at the end of a pass: a y-pass burst and two z-pass
   // bursts, first alone, then after x and y passes slowed by crossing updates that meet one
-  // syndrome bank, so that the window's end comes near the z-pass bursts
+  // syndrome bank, so that the window's end comes near the z-pass bursts. Four cubes
+  // more are cut while flips still enter the queues.
   task automatic run_burst();
     int x_load[4];
     int y_load[4];
+    int held_first[4];
+    int held_count[4];
     int peak_alone;
     reference_cube cube;
     x_load = '{0, 600, 630, 650};
     y_load = '{0, 270, 290, 300};
+    held_first = '{18, 14, 17, 19};
+    held_count = '{8, 2, 4, 6};
     peak_alone = 0;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
     fork
@@ -737,12 +751,27 @@ module fec3d_tb;
           cube.decode();
           send_cube(cube, 0);
         end
+
+        // The same slow x and y passes, and errors that only the second x pass can
+        // correct, read in the steps in which the window's end cuts that pass, so that
+        // flips are still entering the queues in the cycle of the cut and of the drop
+        for (int index = 0; index < 4; index++) begin
+          cube = new(.cube_name($sformatf("cut_in_flight%0d", index)));
+          cube.encode(random, 1'b0);
+          add_x_pass_load(cube, 650, 0, 55);
+          add_y_pass_load(cube, 300, 0, 55);
+          for (int k = held_first[index]; k < held_first[index] + held_count[index]; k++) begin
+            add_held_square(cube, 0, k);
+          end
+          cube.decode();
+          send_cube(cube, 0);
+        end
         driver.idle(1);
       end
       begin
         follow_cubes(1);
         peak_alone = queue_peak_most;
-        follow_cubes_from(2, 4);
+        follow_cubes_from(2, 8);
       end
     join
     wait_drained();
@@ -924,68 +953,116 @@ module fec3d_tb;
     end
   endfunction
 
-  // The first cube after reset: the first pass queues first_count flips for cube bank 0,
-  // and the second pass a burst of 32 more, from plane burst_z, while the applier takes
-  // the first ones. The tail then runs ahead of the head, and flips enter the queue at
-  // the head's offset in the group of slots 32 ahead while the head's own flip leaves.
-  function automatic reference_cube queue_chase_cube(int first_count, int burst_z);
+  // A flip queue chase. The first pass queues first_count[bank] flips for each cube bank,
+  // from single errors in x-lines of planes 32 to 47, and the second pass a burst from
+  // burst_planes[bank] planes from burst_z[bank] on, while the applier takes the first
+  // ones. A burst holds two errors in each of the bank's x-lines of its planes, in columns
+  // that no other line of the plane uses, so each makes 32 flips a plane. The tail then
+  // runs ahead of the head, and at each multiple of 16 slots between them a flip enters at
+  // the head's offset in a group of slots ahead while the head's own flip leaves.
+  function automatic reference_cube queue_chase_cube(string name, int first_count[4], int burst_z[4], int burst_planes[4]);
     reference_cube cube;
     bit used[LINES];
-    int columns[SIDE];
+    int columns[SIDE][SIDE];
+    int taken[SIDE];
     int other;
     int keep;
-    int row;
     int y;
     int z;
     int done;
-    cube = new(.cube_name("queue_chase"));
+    cube = new(.cube_name(name));
     cube.encode(random, 1'b0);
-
-    // first pass: single errors in bank-0 x-lines of planes 32 to 47
     foreach (used[index]) begin
       used[index] = 1'b0;
     end
-    done = 0;
-    while (done < first_count) begin
-      y = random.below(SIDE);
-      z = 32 + random.below(16);
-      if ((y / 4 + z) % 4 == 0 && !used[SIDE * z + y]) begin
-        used[SIDE * z + y] = 1'b1;
-        cube.flip(random.below(SIDE), y, z);
-        done++;
+
+    // the columns of each plane in a random order, taken in turn
+    for (z = 0; z < SIDE; z++) begin
+      taken[z] = 0;
+      for (int index = 0; index < SIDE; index++) begin
+        columns[z][index] = index;
+      end
+      for (int index = SIDE - 1; index > 0; index--) begin
+        other = random.below(index + 1);
+        keep = columns[z][index];
+        columns[z][index] = columns[z][other];
+        columns[z][other] = keep;
       end
     end
 
-    // second pass: two errors in each bank-0 x-line of plane burst_z, all in different columns
-    foreach (columns[index]) begin
-      columns[index] = index;
-    end
-    for (int index = SIDE - 1; index > 0; index--) begin
-      other = random.below(index + 1);
-      keep = columns[index];
-      columns[index] = columns[other];
-      columns[other] = keep;
-    end
-    row = 0;
-    for (y = 0; y < SIDE; y++) begin
-      if ((y / 4 + burst_z) % 4 == 0) begin
-        cube.flip(columns[2 * row], y, burst_z);
-        cube.flip(columns[2 * row + 1], y, burst_z);
-        row++;
+    for (int bank = 0; bank < 4; bank++) begin
+      // first pass: single errors in the bank's x-lines of planes 32 to 47
+      done = 0;
+      while (done < first_count[bank]) begin
+        y = random.below(SIDE);
+        z = 32 + random.below(16);
+        if ((y / 4 + z) % 4 == bank && !used[SIDE * z + y]) begin
+          used[SIDE * z + y] = 1'b1;
+          cube.flip(random.below(SIDE), y, z);
+          done++;
+        end
+      end
+
+      // second pass: the burst
+      for (z = burst_z[bank]; z < burst_z[bank] + burst_planes[bank]; z++) begin
+        for (y = 0; y < SIDE; y++) begin
+          if ((y / 4 + z) % 4 == bank) begin
+            cube.flip(columns[z][taken[z]], y, z);
+            cube.flip(columns[z][taken[z] + 1], y, z);
+            taken[z] += 2;
+          end
+        end
       end
     end
     cube.decode();
     return cube;
   endfunction
 
-  // The queue chase goes first, while bank 0's queue starts at slot 0. Its burst from
-  // plane 9 meets the head at about slot 24, with 48 flips committed before it.
+  // Seven chases. The first, with queue 0 alone, meets the head at 32 slots. In the six
+  // others each queue meets most distances from 16 to 144 slots. In the first four of
+  // them, queue q takes the two-plane burst of order (q + chase) mod 4, from planes 1, 9,
+  // 17 and 25 in this order. The lanes stall while each burst enters its queue, so
+  // the bursts find the heads about 5, 43, 80 and 119 slots on. A burst starts at the
+  // distance that the first count leaves, and as the head can pass only the committed
+  // flips, it ends at twice that distance, or 32 slots further. The starting distances
+  // 32, 58, 90 and 122 thus reach 32 and 48, 64 and 80, 96 and 112, and 128 and 144. The
+  // last two chases take two queues each from 12 to 24 slots, from plane 1.
+  task automatic send_queue_chases();
+    int heads[4];
+    int starts[4][4];
+    int first_count[4];
+    int burst_z[4];
+    int burst_planes[4];
+    int order;
+    // queue 0 alone first, its burst meeting the head in group 1 from group 3
+    send_cube(queue_chase_cube("queue_chase", '{48, 0, 0, 0}, '{9, 0, 0, 0}, '{1, 0, 0, 0}), 0);
+
+    heads = '{5, 43, 80, 119};
+    starts = '{'{122, 122, 58, 32}, '{90, 90, 32, 122}, '{58, 32, 122, 90}, '{32, 58, 90, 58}};
+    for (int chase = 0; chase < 6; chase++) begin
+      for (int queue = 0; queue < 4; queue++) begin
+        order = (queue + chase) % 4;
+        if (chase < 4) begin
+          burst_z[queue] = 1 + 8 * order;
+          burst_planes[queue] = 2;
+          first_count[queue] = heads[order] + starts[chase][queue];
+        end else begin
+          burst_z[queue] = 1;
+          burst_planes[queue] = queue / 2 == chase - 4 ? 1 : 0;
+          first_count[queue] = queue / 2 == chase - 4 ? heads[0] + 12 : 0;
+        end
+      end
+      send_cube(queue_chase_cube($sformatf("queue_chase%0d", chase + 1), first_count, burst_z, burst_planes), 0);
+    end
+  endtask
+
+  // The queue chases go first, while the queues start at slot 0
   task automatic run_rmw_same_entry();
     reference_cube cube;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
     fork
       begin
-        send_cube(queue_chase_cube(48, 9), 0);
+        send_queue_chases();
         for (int index = 0; index < 2; index++) begin
           cube = new(.cube_name($sformatf("same_entry%0d", index)));
           cube.encode(random, 1'b0);
@@ -1007,7 +1084,7 @@ module fec3d_tb;
         end
         driver.idle(1);
       end
-      follow_cubes(6);
+      follow_cubes(12);
     join
     wait_drained();
   endtask
@@ -1455,12 +1532,13 @@ module fec3d_tb;
     apb.waits = 0;
   endtask
 
-  // One error, in x-line (48, 63), which the first pass reads in its last step in lane 0
-  function automatic reference_cube last_step_cube();
+  // One error, in x-line (48 + lane, 63), which the first pass reads in its last step in
+  // that lane
+  function automatic reference_cube last_step_cube(int lane);
     reference_cube cube;
-    cube = new(.cube_name(LAST_STEP_CUBE));
+    cube = new(.cube_name(lane == 0 ? LAST_STEP_CUBE : $sformatf("%s_lane%0d", LAST_STEP_CUBE, lane)));
     cube.encode(random, 1'b0);
-    cube.flip(random.below(SIDE), 48, SIDE - 1);
+    cube.flip(random.below(SIDE), 48 + lane, SIDE - 1);
     cube.decode();
     return cube;
   endfunction
@@ -1488,7 +1566,7 @@ module fec3d_tb;
       begin
         send_cube(new_cube("clean0", 0), 0);
         send_cube(new_cube("clean1", 0), 1);
-        send_cube(last_step_cube(), 0);
+        send_cube(last_step_cube(0), 0);
         send_cube(new_cube("gaps_first", 525), 0);
         foreach (gaps[index]) begin
           send_cube(new_cube($sformatf("gap%0d", gaps[index]), 525), gaps[index]);
@@ -1504,21 +1582,44 @@ module fec3d_tb;
     end
   endtask
 
+  // A cube for each lane whose only correction that lane makes in the last read step of
+  // the first pass, into an empty lane buffer, so that the pass takes exactly one cycle
+  // more than a pass without corrections
+  task automatic run_last_step();
+    load_exact = 1'b1;
+    apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
+    fork
+      begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          send_cube(last_step_cube(lane), 0);
+        end
+        driver.idle(1);
+      end
+      follow_cubes(lanes);
+    join
+    wait_drained();
+    check_irq_line("last_step");
+    if (monitor.cubes_out != lanes) begin
+      bench_log::error($sformatf("%0d cubes came out, %0d expected", monitor.cubes_out, lanes));
+    end
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
     #1ps;
     case (test)
       "workload": edge_limit = 30000;
-      "overrun": edge_limit = 36000;
-      "burst": edge_limit = 24000;
+      "overrun": edge_limit = 38000;
+      "burst": edge_limit = 30000;
       "converge_late": edge_limit = 20000;
       "framing": edge_limit = 34000;
-      "rmw_same_entry": edge_limit = 25000;
+      "rmw_same_entry": edge_limit = 37000;
       "apb": edge_limit = 40000;
       "resets": edge_limit = 45000;
       "reset_cdc": edge_limit = 80000;
       "gaps": edge_limit = 52000;
+      "last_step": edge_limit = 75000;
       default: begin
         bench_log::error($sformatf("no run named %s", test));
         finish_run();
@@ -1536,6 +1637,7 @@ module fec3d_tb;
       "resets": run_resets();
       "reset_cdc": run_reset_cdc();
       "gaps": run_gaps();
+      "last_step": run_last_step();
       default: ;
     endcase
     $display("run %s: %0d cubes out, %0d overruns, %0d cycles", test, monitor.cubes_out, monitor.overruns, edges);
