@@ -151,9 +151,10 @@ from then on, and both revisions ship in it. The LEF gives the same outline.
 Hand-off views
 ==============
 
-``make views`` (part of ``make all``) writes the views of the routed
-database into ``build/fec3d/views``. Revision B's views will come from its
-own routed database once it is built.
+``make views`` (part of ``make all``) writes the views of revision A's
+routed database into ``build/fec3d/views``. ``make eco-views-a`` and ``make
+eco-views-b`` write the same views of A+a and revision B into
+``build/fec3d_eco_a/views`` and ``build/fec3d_revb/views``.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,45 @@ clock gates, and eight (224 gates, 16 flops on ``clk``) over the cube and
 decode fields. The view ``fec3d_spares.txt`` lists every spare with its
 master, place and state (free or used) in the layout it comes from; the
 specification, section Spare cells, gives the mix of each cluster.
+
+Revisions
+=========
+
+Both revisions ship in the same outline, with the same pins, macros and
+clock trees, so one LEF placement serves either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - what changes
+     - ``ID`` revision field
+   * - A
+     - the base, signed off (whole sign-off run 4)
+     - 0x0A
+   * - A+a (ECO a, idle stop)
+     - a converged cube stops at its barrier, and the lane and queue clock
+       gates stay closed until the next window; output, sideband, interrupt
+       and registers are those of revision A
+     - 0x0A
+   * - B (ECO b on A+a)
+     - adds ``UNCONVERGED``, an 8-bit count of cubes that left with
+       ``RECENT`` set, which holds ``irq`` low while it is not zero; ``ID``
+       reads the new revision
+     - 0x0B
+
+The ECOs are applied in that order: ECO a on revision A's routed database,
+then ECO b on A+a. Each reconnects spare cells only (13 gates for ECO a; 66
+gates and 8 flops for ECO b) and moves or resizes no cell, so the layout
+outside the patched nets is revision A's.
+
+If only ECO a is approved, A+a ships: it is a complete layout with its own
+sign-off configuration (``signoff/fec3d_eco_a.toml``) and reads 0x0A in
+``ID``, since the revision field changes with ECO b. If only ECO b is
+approved, revision A ships until a round of ECO b alone (its patch on
+revision A's RTL, run on revision A's database) is built and signed off; the
+round's machinery allows it, but that combination has not been built.
+
+The count's eight flops sit on spare flops of chain 31, so no scan chain
+changes length or order between the revisions; ``fec3d_scan_chains.txt`` of
+each revision's views gives the chains as built.

@@ -279,3 +279,22 @@ eco-picture-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
 
 eco-picture-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
 	$(call eco_picture,$(ECO_B_BUILD),$(RUNS_DIR)/$(DESIGN)_revb.png)
+
+# Hand-off views of each round's layout, as make views writes them for
+# revision A, into the round's views folder
+.PHONY: eco-views-a eco-views-b
+define eco_views
+	@mkdir -p $(1)/views
+	@for session in $(VIEW_SESSIONS); do \
+	  set -- $$(echo $$session | tr _ ' '); \
+	  echo "views of $(1): $$session"; \
+	  FLOW_BUILD=$(1) VIEW=$$1 MODE=$$2 CORNER=$$3 $(call run_layout,flow/views.tcl,$(1)/views/$$session.log) || exit 1; \
+	done
+	cp $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).gds $(1)/views/
+endef
+
+eco-views-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
+	$(call eco_views,$(ECO_A_BUILD))
+
+eco-views-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
+	$(call eco_views,$(ECO_B_BUILD))
