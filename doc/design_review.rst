@@ -75,8 +75,12 @@ failing case yet, the row says that it is open and why.
      - ``+test=converge_late`` on revision A (cubes converged before the cut
        leave with all 6 passes and no overrun), and on revision B's patched
        RTL (``make revision-b-bench``) with output, sideband, status reads
-       and ``irq`` identical to revision A's. Revision B's layout is not
-       built yet.
+       and ``irq`` identical to revision A's; revision B's bench also
+       asserts that the lane and network gate enables stay low from the idle
+       stop to the next window, and counts 5 early stops in the workload.
+       Revision B's layout is built (``make eco-a eco-b``) and its routed
+       netlist is equivalent to the patched RTL; its whole sign-off run is
+       recorded in the Runs document.
    * - R6
      - At power-up a clock gate's enable resets to closed, so flops behind it
        never see the synchronous reset. ``out_valid`` keeps its power-up value
@@ -110,7 +114,10 @@ failing case yet, the row says that it is open and why.
        lanes), ``+test=converge_late`` and ``+test=gaps`` (every load ends
        in window cycle 266, also after a window whose final z pass is cut
        at the window's end; a pass whose one correction is in its last read
-       step takes 267 cycles)
+       step takes 267 cycles, on every lane in ``+test=last_step``), and the
+       timing model's statistics over 10,000 cubes (last pass ends by window
+       cycle 1,907 at the 99.99th percentile at 2e-3, 107 cycles of margin;
+       ``model/overrun_statistics.py``, specification section Overrun rate)
    * - R9
      - With registers at the edges, latency comes to about 4,099 cycles
        against the limit of 4,100.
