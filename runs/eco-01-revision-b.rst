@@ -90,3 +90,19 @@ netlist with one patch gate changed from AND2 to OR2, and of ECO b's with
 ``spare_apb_1_or21`` changed to AND2, both failed (no proof, exit 2, after
 514 s and 541 s; the check passes only on a proof); ``scripts/check_macros.py``
 failed on a DEF with one macro turned from N to FN.
+
+Sign-off of the rounds
+----------------------
+
+Both rounds were built again from a clean checkout of commit dddbbda (``make
+eco-a eco-b``, 8 threads), with the same cell, net and timing figures; there
+``make eco-equivalence-b`` proved revision B in 34 s and ``make eco-macros-a``
+and ``eco-macros-b`` kept all 22 macros.
+
+A+a: ``signoff run signoff/fec3d_eco_a.toml --only frozen,placement,equiv``
+on that build passed: pins, pin order, outline and clock tree unchanged
+against revision A's final DEF, placement legal, and the routed netlist
+equal to the patched RTL's synthesis (170 outputs, 30,034 registers, 4,166
+macro inputs). Sign-off counted 0 cells added, 1 removed, 0 moved, 0
+resized and 37 nets rerouted. A whole sign-off run of A+a was not made in
+this session.
