@@ -79,8 +79,10 @@ failing case yet, the row says that it is open and why.
        asserts that the lane and network gate enables stay low from the idle
        stop to the next window, and counts 5 early stops in the workload.
        Revision B's layout is built (``make eco-a eco-b``) and its routed
-       netlist is equivalent to the patched RTL; its whole sign-off run is
-       recorded in the Runs document.
+       netlist is equivalent to the patched RTL. Its first whole sign-off
+       run (whole run 5 in the Runs document) passed 28 checks and failed
+       one electrical item, since fixed in the ECO flow; it is to be run
+       again.
    * - R6
      - At power-up a clock gate's enable resets to closed, so flops behind it
        never see the synchronous reset. ``out_valid`` keeps its power-up value

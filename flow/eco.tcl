@@ -68,6 +68,33 @@ proc find_net {name} {
   return $net
 }
 
+# A patch input on an input port's own net takes the net behind the port's
+# buffer instead, which carries the same value: no logic may meet a port
+# without a buffer between (sign-off's electrical check, item port_buffers;
+# revision B's first build failed it on psel, penable and pwrite).
+proc behind_port_buffer {net} {
+  set input_port 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set input_port 1
+    }
+  }
+  if {!$input_port} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match port_buffer_* [$inst getName]] && [$iterm isInputSignal]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  error "ECO: input port net [$net getName] has no port buffer to take the patch"
+}
+
 proc find_inst {name} {
   set inst [[block] findInst $name]
   if {$inst eq "NULL"} {
@@ -340,7 +367,7 @@ proc apply_patch {plan tag spare_patterns flop_patterns max_distance} {
       }
       dict set nets $name $net
     } else {
-      dict set nets $name [find_net [lindex $source 0]]
+      dict set nets $name [behind_port_buffer [find_net [lindex $source 0]]]
     }
   }
   proc_patch_net nets $tag [dict keys [dict get $plan outputs]] $aliases

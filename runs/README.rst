@@ -86,3 +86,14 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - 85,155 / 98,046 placed, 108,679 routed (taps and fill excluded, 590 spare cells in), 62.8% of the core
      - `run 6 <run-06-spares-outline-margin.rst>`_, `whole run 4 <whole-04-signoff.rst>`_, `timing <timing-01-correlation-groups.rst>`_
+   * - 7
+     - dddbbda (revision B, ECO a and b on run 6)
+     - 16
+     - GDS, whole sign-off run 5: SIGNOFF FAIL (electrical, port buffers)
+     - +33.0 (sign-off)
+     - 0
+     - +10.7 at FF (sign-off)
+     - 0
+     - 0
+     - 85,155 / 108,677 routed as sign-off counts them; 0 cells added, moved or resized by the ECOs
+     - `ECO rounds <eco-01-revision-b.rst>`_, `whole run 5 <whole-05-revision-b.rst>`_
