@@ -92,3 +92,23 @@ workload, where the idle stop closes the lane and queue clock gates after
 without the white-box assertions and the idle-stop assertion, which sign-off
 cannot run (see the specification, section Assertions); ``make
 revision-b-bench`` runs them on revision B's RTL and passed.
+
+After the fix
+-------------
+
+``make eco-a eco-b`` with the fix, in the working tree of commit 27193c2
+(``ECO_B_BUILD=build/fec3d_revb_fix``, 8 threads), rebuilt ECO b with the same
+figures (74 spares used, 0 cells added, moved or resized, 96 nets rerouted);
+the three port nets now reach their port buffers only. ``make
+eco-equivalence-b`` on it: equivalent in 36 s. ``signoff run
+signoff/fec3d_b.toml -D eco=build/fec3d_revb_fix -D start=build/fec3d_eco_a
+--only electrical,frozen,goals``::
+
+    PASS  frozen       4 of 4 items passed, 368 s
+    PASS  electrical   13 of 13 items passed, 1238 s
+    ERROR goals        2 of 9 items passed, 0 s
+            error bench_cube_interval_cycles: this run measured no figure bench_cube_interval_cycles; ...
+
+The goals on the ECO's cells passed; the bench goals have no figure in a
+run without the bench, as expected. A whole sign-off run of the fixed
+revision B was not made in this session, so revision B is not signed off.
