@@ -72,7 +72,7 @@ ECO_TIMING_INPUTS := $(FLOW_LIBRARY) flow/eco_timing.tcl $(SDC_FUNC)
 FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
 GDS_INPUTS := tools/finish.mk
 EXTRACT_INPUTS := flow/extract.tcl tools/finish.mk
-VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT)
+VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/view_headers.py
 
 .PHONY: all synth floorplan pdn place report picture early clock route detail hold eco_timing final extract gds routed-picture views
 .PHONY: clean check-floorplan ci flow-gates FORCE
@@ -177,6 +177,9 @@ $(BUILD)/routed-picture.stamp: $(BUILD)/final.stamp FORCE
 # each mode's constraints, and copies of the netlist and GDS. Every timing
 # model is written in a session with its corner alone, since with several
 # loaded the fast model takes the slow clock-to-output.
+# The views name the flow step that wrote them in their first line.
+normalise_views = python3 tools/view_headers.py $(1)/*.lef $(1)/*.lib $(1)/*.sdc > $(1)/headers.log
+
 VIEW_SESSIONS := abstract_func_SS timing_func_SS timing_func_TT timing_func_FF constraints_func_SS constraints_shift_SS spares_func_SS scan_func_SS
 
 $(BUILD)/views.stamp: $(BUILD)/gds.stamp FORCE
@@ -185,7 +188,8 @@ $(BUILD)/views.stamp: $(BUILD)/gds.stamp FORCE
 	    set -- $$(echo $$session | tr _ ' '); \
 	    VIEW=$$1 MODE=$$2 CORNER=$$3 $(call run_layout,flow/views.tcl,$(BUILD)/views/views.log) \
 	      && cp $(BUILD)/views/views.log $(BUILD)/views/$$session.log || exit 1; \
-	  done ) && cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/)
+	  done ) && $(call normalise_views,$(BUILD)/views) \
+	  && cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/)
 
 # Checks of the final layout, one session for each mode and corner as
 # sign-off times them, and one for the layout itself. Their reports go to
@@ -263,23 +267,34 @@ ci:
 	$(MAKE) flow-gates
 	$(MAKE) equivalence
 
-# The whole sign-off: the layout to GDS, the sign-off command, and the
-# project's own checks. Every step runs; the target fails if any failed, and
-# the command counts only with SIGNOFF PASS. The configuration reads the
-# layout under build/$(DESIGN).
-SIGNOFF_STEPS := scan-sim xcheck equivalence own-checks
-# e.g. --record, which writes the run's figures to runs/signoff.csv
+# The whole sign-off of both revisions: revision A's layout to GDS, ECO a
+# and ECO b on it, every revision's views, the sign-off command on A, A+a
+# and B one after another, and the project's own checks of each layout
+# beside them. Every step runs; the target fails if any failed, and the
+# command counts only with SIGNOFF PASS. The configurations read the layouts
+# under build/$(DESIGN), build/$(DESIGN)_eco_a and build/$(DESIGN)_revb.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco_a $(DESIGN)_b
+SIGNOFF_STEPS := scan-sim xcheck equivalence own-checks eco-equivalence-a eco-macros-a eco-own-checks-a \
+  eco-equivalence-b eco-macros-b eco-own-checks-b
+# e.g. --record, which writes the run's figures to runs/signoff.csv, and
+# --release
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) all
+	$(MAKE) eco-a eco-b eco-views-a eco-views-b
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
-	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	( steps=""; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) $$step > $(BUILD)_own_$$step.log 2>&1 || steps="$$steps $$step"; \
+	    tail -1 $(BUILD)_own_$$step.log; \
+	  done; echo "$$steps" > $(BUILD)_own_failed.txt ) & own=$$!; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)_signoff_$$config.log; \
+	  tail -1 $(BUILD)_signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff/$$config"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait $$own; failed="$$failed $$(cat $(BUILD)_own_failed.txt)"; \
+	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 $(BUILD)_signoff_$$config.log)"; done; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
 
 # A layout script with the flow's settings, for reports and experiments:

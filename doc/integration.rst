@@ -154,7 +154,18 @@ Hand-off views
 ``make views`` (part of ``make all``) writes the views of revision A's
 routed database into ``build/fec3d/views``. ``make eco-views-a`` and ``make
 eco-views-b`` write the same views of A+a and revision B into
-``build/fec3d_eco_a/views`` and ``build/fec3d_revb/views``.
+``build/fec3d_eco_a/views`` and ``build/fec3d_revb/views``. Each view's
+first line names the flow step that wrote it.
+
+``make handoff`` copies the small views into the repository:
+``handoff/revision_a`` and ``handoff/revision_b`` hold the LEF, the three
+Liberty models, the two SDC files, the scan chains and the spare list of
+each revision, and ``handoff/eco_a`` the spare list as ECO a leaves it. The
+sign-off configuration of each build compares these files with the views
+that the build has just written (its ``rebuilt`` check), so the committed
+views are those of the signed-off layout. The GDS, the netlist and the SPEF
+(about 220 MB each for the GDS and each SPEF, 17 MB for the netlist) stay in
+the build.
 
 .. list-table::
    :header-rows: 1

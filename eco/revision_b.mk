@@ -263,6 +263,21 @@ eco-macros-a:
 eco-macros-b:
 	python3 scripts/check_macros.py $(ECO_A_BUILD)/final/$(DESIGN).def $(ECO_B_BUILD)/final/$(DESIGN).def --lef $(MACRO_LEFS)
 
+# The own checks of each round's layout (SLVT share, utilisation, clock
+# trees and their slew), on its parasitics as sign-off extracts them
+.PHONY: eco-own-checks-a eco-own-checks-b
+define eco_own_checks
+	EXTRACT_DEF=$(1)/final/$(DESIGN).def EXTRACT_SPEF=$(1)/final/$(DESIGN).spef \
+	  $(call run_extract,flow/extract.tcl,$(1)/final/extract.log) || { tail -20 $(1)/final/extract.log; exit 1; }
+	$(MAKE) own-checks CHECK_DB=$(1)/final/$(DESIGN).odb CHECK_SPEF=$(1)/final/$(DESIGN).spef CHECK_DIR=$(1)/checks
+endef
+
+eco-own-checks-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
+	$(call eco_own_checks,$(ECO_A_BUILD))
+
+eco-own-checks-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
+	$(call eco_own_checks,$(ECO_B_BUILD))
+
 # Pictures of each round: the area round the changed cells, each in a red
 # box, into runs/ (generated; flow/eco_picture.tcl, then mark_picture)
 .PHONY: eco-picture-a eco-picture-b
@@ -290,6 +305,7 @@ define eco_views
 	  echo "views of $(1): $$session"; \
 	  FLOW_BUILD=$(1) VIEW=$$1 MODE=$$2 CORNER=$$3 $(call run_layout,flow/views.tcl,$(1)/views/$$session.log) || exit 1; \
 	done
+	$(call normalise_views,$(1)/views)
 	cp $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).gds $(1)/views/
 endef
 
@@ -298,3 +314,18 @@ eco-views-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
 
 eco-views-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
 	$(call eco_views,$(ECO_B_BUILD))
+
+# The small hand-off views, committed under handoff/: each revision's
+# abstract, timing models, constraints, scan chains and spare list, and the
+# spare list as ECO a leaves it. Sign-off's rebuilt check compares them with
+# the views of each build. The GDS, netlist and parasitics stay in the build.
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+  $(DESIGN)_scan_chains.txt $(DESIGN)_spares.txt
+.PHONY: handoff
+handoff:
+	@test -f $(BUILD)/views.stamp && test -f $(ECO_A_BUILD)/views/$(DESIGN)_spares.txt && test -f $(ECO_B_BUILD)/views/$(DESIGN).lef \
+	  || { echo "handoff: build the views first (make views eco-views-a eco-views-b)"; exit 1; }
+	@mkdir -p handoff/revision_a handoff/revision_b handoff/eco_a
+	cp $(addprefix $(BUILD)/views/,$(HANDOFF_VIEWS)) handoff/revision_a/
+	cp $(addprefix $(ECO_B_BUILD)/views/,$(HANDOFF_VIEWS)) handoff/revision_b/
+	cp $(ECO_A_BUILD)/views/$(DESIGN)_spares.txt handoff/eco_a/

@@ -105,3 +105,24 @@ scheme = "qualified"
 from = ["u_apb_regs.u_config_handshake.held_value"]
 to = ["u_apb_regs.u_config_handshake.core_value"]
 reason = "the pass limit is held while its request toggle crosses and is taken when the synchronised request arrives"
+
+# The hand-off views committed under handoff/revision_a equal the ones this build
+# wrote (make views, make handoff); Liberty may differ within 1%.
+[[rebuilt]]
+committed = "handoff/revision_a/fec3d.lef"
+built = "build/fec3d/views/fec3d.lef"
+[[rebuilt]]
+committed = "handoff/revision_a/fec3d_*.lib"
+built = "build/fec3d/views/fec3d_*.lib"
+[[rebuilt]]
+committed = "handoff/revision_a/fec3d_func.sdc"
+built = "build/fec3d/views/fec3d_func.sdc"
+[[rebuilt]]
+committed = "handoff/revision_a/fec3d_shift.sdc"
+built = "build/fec3d/views/fec3d_shift.sdc"
+[[rebuilt]]
+committed = "handoff/revision_a/fec3d_scan_chains.txt"
+built = "build/fec3d/views/fec3d_scan_chains.txt"
+[[rebuilt]]
+committed = "handoff/revision_a/fec3d_spares.txt"
+built = "build/fec3d/views/fec3d_spares.txt"

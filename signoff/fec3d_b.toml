@@ -135,3 +135,24 @@ max = 150
 figure = "cells_moved_or_resized"
 value = "cells_moved + cells_resized"
 max = 1087
+
+# The hand-off views committed under handoff/revision_b equal the ones this build
+# wrote (make views, make handoff); Liberty may differ within 1%.
+[[rebuilt]]
+committed = "handoff/revision_b/fec3d.lef"
+built = "$eco/views/fec3d.lef"
+[[rebuilt]]
+committed = "handoff/revision_b/fec3d_*.lib"
+built = "$eco/views/fec3d_*.lib"
+[[rebuilt]]
+committed = "handoff/revision_b/fec3d_func.sdc"
+built = "$eco/views/fec3d_func.sdc"
+[[rebuilt]]
+committed = "handoff/revision_b/fec3d_shift.sdc"
+built = "$eco/views/fec3d_shift.sdc"
+[[rebuilt]]
+committed = "handoff/revision_b/fec3d_scan_chains.txt"
+built = "$eco/views/fec3d_scan_chains.txt"
+[[rebuilt]]
+committed = "handoff/revision_b/fec3d_spares.txt"
+built = "$eco/views/fec3d_spares.txt"

@@ -135,3 +135,9 @@ max = 150
 figure = "cells_moved_or_resized"
 value = "cells_moved + cells_resized"
 max = 1087
+
+# The hand-off views committed under handoff/eco_a equal the ones this build
+# wrote (make views, make handoff); Liberty may differ within 1%.
+[[rebuilt]]
+committed = "handoff/eco_a/fec3d_spares.txt"
+built = "$eco/views/fec3d_spares.txt"
