@@ -273,23 +273,30 @@ ci:
 # beside them. Every step runs; the target fails if any failed, and the
 # command counts only with SIGNOFF PASS. The configurations read the layouts
 # under build/$(DESIGN), build/$(DESIGN)_eco_a and build/$(DESIGN)_revb.
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco_a $(DESIGN)_b
+SIGNOFF_CONFIGS ?= $(DESIGN) $(DESIGN)_eco_a $(DESIGN)_b
 SIGNOFF_STEPS := scan-sim xcheck equivalence own-checks eco-equivalence-a eco-macros-a eco-own-checks-a \
   eco-equivalence-b eco-macros-b eco-own-checks-b
-# e.g. --record, which writes the run's figures to runs/signoff.csv, and
-# --release
+# e.g. --record, which writes the run's figures to runs/signoff.csv, or
+# --release, which compares them with the recorded ones and so cannot go with
+# --record; SIGNOFF_FLAGS_<configuration> sets one configuration's flags
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_$(DESIGN) ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_$(DESIGN)_eco_a ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_$(DESIGN)_b ?= $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) all
 	$(MAKE) eco-a eco-b eco-views-a eco-views-b
 	@failed=""; \
 	( steps=""; for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) $$step > $(BUILD)_own_$$step.log 2>&1 || steps="$$steps $$step"; \
-	    tail -1 $(BUILD)_own_$$step.log; \
+	    if $(MAKE) $$step > $(BUILD)_own_$$step.log 2>&1; then echo "$$step: passed"; \
+	    else steps="$$steps $$step"; echo "$$step: failed, log in $(BUILD)_own_$$step.log"; fi; \
 	  done; echo "$$steps" > $(BUILD)_own_failed.txt ) & own=$$!; \
+	$(foreach config,$(SIGNOFF_CONFIGS),flags_$(config)='$(SIGNOFF_FLAGS_$(config))';) \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)_signoff_$$config.log; \
+	  eval flags=\$$flags_$$config; \
+	  echo "signoff run signoff/$$config.toml $$flags"; \
+	  signoff run signoff/$$config.toml $$flags 2>&1 | tee $(BUILD)_signoff_$$config.log; \
 	  tail -1 $(BUILD)_signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff/$$config"; \
 	done; \
 	wait $$own; failed="$$failed $$(cat $(BUILD)_own_failed.txt)"; \

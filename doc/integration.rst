@@ -69,8 +69,9 @@ low, may be asserted asynchronously, and are synchronised inside. Each may be
 used alone. A core reset drops the cubes in flight and clears the counts, and
 an APB reset clears the registers and the counts, while the core goes on
 decoding with the reset ``PASS_LIMIT``. Each reset must be held low for at
-least its minimum length, given in the fec3d specification, section Resets,
-because it must clear the far side of the crossings on the other clock too.
+least 60 ns (6 ``pclk`` periods), alone or together with the other, because
+it must clear the far side of the crossings on the other clock too (fec3d
+specification, section Resets).
 Nothing of the block may be used until its release has passed the
 synchronisers. ``STATUS.CORE_READY`` shows when the core is running.
 
@@ -112,6 +113,43 @@ block at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation.
 The input port has no backpressure. The demapper must deliver each cube's
 2,048 words on consecutive cycles, or the partial cube is dropped as a
 framing error.
+
+Pin map
+=======
+
+Every signal pin sits on the die's edge, on M4 along the west and east edges
+and on M5 along the north and south edges; the power pins are the M9 straps.
+Both revisions have the same pins in the same places. The table is read from
+the hand-off LEF (``handoff/revision_a/fec3d.lef``; coordinates in um from
+the die's lower left corner, pin centres).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span
+   * - west
+     - ``in_data[127:0]`` (128), ``in_start``, ``in_valid``
+     - M4
+     - y = 87.5 to 116.0
+   * - east
+     - ``out_data[127:0]`` (128), ``out_valid``, ``out_start``,
+       ``out_passes[3:0]``, ``out_overrun``
+     - M4
+     - y = 73.6 to 184.4
+   * - north
+     - the APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr[11:0]``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``, and ``irq``
+     - M5
+     - x = 236.2 to 352.5
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[31:0]``,
+       ``scan_out[31:0]``
+     - M5
+     - x = 5.1 to 191.8
 
 Eight instances
 ===============
