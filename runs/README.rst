@@ -97,3 +97,14 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - 85,155 / 108,677 routed as sign-off counts them; 0 cells added, moved or resized by the ECOs
      - `ECO rounds <eco-01-revision-b.rst>`_, `whole run 5 <whole-05-revision-b.rst>`_
+   * - 8
+     - a2f27a3 (release 1.0: revision A, A+a and revision B from one clean clone)
+     - 16
+     - GDS, whole sign-off runs 6 (A, release), 7 (B) and 8 (A+a): SIGNOFF PASS
+     - +33.0 (sign-off, all three)
+     - 0
+     - +9.9 (A, A+a), +10.7 (B) at FF (sign-off)
+     - 0
+     - 0
+     - 85,155 / 108,679 (A), 108,678 (A+a), 108,677 (B) routed; ECOs: 0 added, moved or resized
+     - `whole runs 6 to 9 <whole-06-09-release.rst>`_, `ECO rounds <eco-01-revision-b.rst>`_

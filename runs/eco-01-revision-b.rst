@@ -106,3 +106,35 @@ equal to the patched RTL's synthesis (170 outputs, 30,034 registers, 4,166
 macro inputs). Sign-off counted 0 cells added, 1 removed, 0 moved, 0
 resized and 37 nets rerouted. A whole sign-off run of A+a was not made in
 this session.
+
+Whole sign-off runs of the rounds
+---------------------------------
+
+Both rounds were built again in the clean clone of release 1.0 (a2f27a3)
+with the same cell and net figures (``eco/summary.txt``: ECO a 13 spares
+used, 30 nets rerouted; ECO b 74 spares used, 96 nets rerouted; no cell
+added, moved or resized), and signed off whole there
+(``runs/whole-06-09-release.rst``): A+a in whole run 8 and revision B in
+whole run 7, each SIGNOFF PASS with its goals on cells added (0 of 150) and
+cells moved or resized (0 of 1,087). Slack at sign-off before and after
+each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A (whole run 6)
+     - A+a (whole run 8)
+     - revision B (whole run 7)
+   * - setup, func SS
+     - +33.0 ps
+     - +33.0 ps
+     - +33.0 ps
+   * - hold, func FF
+     - +9.9 ps
+     - +9.9 ps
+     - +10.7 ps
+   * - sign-off's count against the round's start
+     -
+     - 0 added, 1 removed, 0 moved, 0 resized, 37 nets rerouted
+     - 0 added, 1 removed, 0 moved, 0 resized, 122 nets rerouted
