@@ -100,7 +100,7 @@ rest on the SRAMs' typical-only views are estimates.
    * - 8
      - a2f27a3 (release 1.0: revision A, A+a and revision B from one clean clone)
      - 16
-     - GDS, whole sign-off runs 6 (A, release), 7 (B) and 8 (A+a): SIGNOFF PASS
+     - GDS, whole sign-off runs 6 (A, release), 7 (B), 8 (A+a) and 9 (B, release): SIGNOFF PASS
      - +33.0 (sign-off, all three)
      - 0
      - +9.9 (A, A+a), +10.7 (B) at FF (sign-off)

@@ -1,5 +1,5 @@
 Whole sign-off runs 6 to 9: release 1.0 of revision A and revision B
-=====================================================================
+====================================================================
 
 All four runs read the builds of one clean clone of the repository, with an
 empty build folder at the start, on 8 threads pinned to cores 0 to 7 for the
@@ -178,6 +178,29 @@ The frozen check compares A+a with revision A: pins, pin order, outline and
 clock tree kept; 0 cells added, 1 removed, 0 moved, 0 resized, 37 nets
 rerouted. ``make signoff``'s second invocation ended at 09:54 UTC after
 12,759 s (3 h 33 min): ``make signoff: passed``.
+
+Whole run 9: revision B, release
+--------------------------------
+
+``signoff run signoff/fec3d_b.toml --release`` in the same clone after
+``make signoff``, against the figures that whole run 7 recorded (83 min)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 3 s
+    ...
+    PASS  frozen       4 of 4 items passed, 1072 s
+    ...
+    PASS  slack        36 of 36 items passed, 2555 s
+    PASS  power        4 of 4 items passed, 2689 s
+    PASS  ir           2 of 2 items passed, 3095 s
+    PASS  routing      6 of 6 items passed, 4906 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS fec3d_b: 31 passed; not applicable: antenna, levels, faults
+
+Every other check passed as in whole run 7 (the lines left out above).
 
 Figures
 -------
