@@ -239,6 +239,17 @@ own-checks: check-reports
 	python3 scripts/own_checks.py $(CHECK_DIR) --outline $(BUILD)/floorplan/outline.txt \
 	  --sdc func=$(SDC_FUNC) shift=$(SDC_SHIFT) --sessions $(CHECK_SESSIONS)
 
+# The hand-off timing models of each layout must fall in delay from SS to TT
+# to FF in every clock-to-output and clock-tree arc, as models written one
+# corner a session do (scripts/check_views.py)
+.PHONY: views-check eco-views-check
+views-check: views
+	python3 scripts/check_views.py $(BUILD)/views
+
+eco-views-check:
+	python3 scripts/check_views.py $(ECO_A_BUILD)/views
+	python3 scripts/check_views.py $(ECO_B_BUILD)/views
+
 # floorplan and scan targets on the placed design
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
@@ -265,6 +276,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) all
 	$(MAKE) flow-gates
+	$(MAKE) views-check
 	$(MAKE) equivalence
 
 # The whole sign-off of both revisions: revision A's layout to GDS, ECO a
@@ -275,7 +287,7 @@ ci:
 # under build/$(DESIGN), build/$(DESIGN)_eco_a and build/$(DESIGN)_revb.
 SIGNOFF_CONFIGS ?= $(DESIGN) $(DESIGN)_eco_a $(DESIGN)_b
 SIGNOFF_STEPS := scan-sim xcheck equivalence own-checks eco-equivalence-a eco-macros-a eco-own-checks-a \
-  eco-equivalence-b eco-macros-b eco-own-checks-b
+  eco-equivalence-b eco-macros-b eco-own-checks-b views-check eco-views-check
 # e.g. --record, which writes the run's figures to runs/signoff.csv, or
 # --release, which compares them with the recorded ones and so cannot go with
 # --record; SIGNOFF_FLAGS_<configuration> sets one configuration's flags

@@ -222,7 +222,13 @@ the build.
      - ``fec3d_SS.lib``, ``fec3d_TT.lib``, ``fec3d_FF.lib``
      - timing models of the functional mode, each written in a session with
        its corner alone, from an SDC without driving cells and clock
-       uncertainty, which the chip adds
+       uncertainty, which the chip adds. ``make views-check`` (and
+       ``eco-views-check`` for the ECO builds) fails unless every
+       clock-to-output and clock-tree arc falls in delay from SS to TT to FF,
+       so that no fast model carries slow delays that would hide hold at the
+       chip's level. On the release build of commit 7594f04 the three models
+       of each revision passed, 816 tables each; ``out_overrun`` from
+       ``clk`` reads 449.8, 329.0 and 260.1 ps at the smallest load.
    * - netlist
      - ``fec3d.v``
      - the routed Verilog netlist with the scan chains

@@ -97,3 +97,23 @@ an OR2 in front of ``prdata[3]`` it reported the netlists different after
 of a syndrome-bank forwarding register, which shows at a port only after a
 cube has passed through, it gave no answer within its budget, which fails as
 well.
+
+Timing models by corner
+-----------------------
+
+``make views-check`` (``scripts/check_views.py``) reads the three timing
+models of a layout's views and fails unless every clock-to-output and
+clock-tree arc falls in delay from SS to TT to FF, at its table's smallest
+and largest entry. It was added after a note in the sign-off command's
+guide that a model written with several corners loaded gave the fast view
+the slow delays. On the views of the release build of commit 7594f04
+(revision A, A+a and revision B) and on the committed ``handoff/`` views it
+passed with 816 tables each. ``scripts/tests/test_check_views.py``, which
+CI runs, gives it a fast model made of the slow one's delays under the fast
+library's name and supply, and it fails::
+
+    check_views: clk (max_clock_tree_path) cell_fall smallest entry SS 395.28, TT 297.19, FF 395.28 ps does not fall from SS to FF
+    ...
+    check_views: failed: 816 of 816 arc tables out of corner order in /tmp/cvbad
+
+It fails as well on a missing model and on a model with no such arc.
