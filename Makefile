@@ -198,7 +198,11 @@ CHECK_DIR ?= $(BUILD)/checks
 CHECK_DB ?= $(BUILD)/final/$(DESIGN).odb
 CHECK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 CHECK_SESSIONS ?= func_SS func_TT func_FF shift_SS shift_TT shift_FF
-export CHECK_DIR CHECK_DB CHECK_SPEF
+# The timer settings of the checks and the timing models. They stay out of
+# the layout stages' hooks and of tools.mk, whose digests the layout stages
+# carry, so that they rebuild no layout.
+CHECK_HOOKS := tools/check_hooks.tcl
+export CHECK_DIR CHECK_DB CHECK_SPEF CHECK_HOOKS
 
 .PHONY: check-reports own-checks signoff
 check-reports: final extract

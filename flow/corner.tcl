@@ -1,10 +1,16 @@
 # Final layout in one mode at one corner: slack, constraint checks, clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(CHECK_HOOKS)
 set mode $::env(MODE)
 set sdc_file [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 read_db $::env(CHECK_DB)
 source $platform/setRC.tcl
+
+# Each input of a gate is timed alone, as sign-off times it. Where one net
+# drives several inputs of a gate, the router otherwise adds delay, which
+# read the sequencer's occupancy_seen paths 13 ps short of sign-off at SS.
+time_inputs_one_at_a_time
 
 # The SDC is read on the extracted wires, so that port budgets count from
 # the mean arrival of the tree as built. The wires are the final SPEF of

@@ -2,8 +2,12 @@
 # registers that the revision B changes touch
 
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(CHECK_HOOKS)
 read_db $::env(CHECK_DB)
 source $platform/setRC.tcl
+
+# each gate input timed alone, as in flow/corner.tcl
+time_inputs_one_at_a_time
 
 # TIMING_SPEF names the parasitics to read (the final SPEF, or sign-off's)
 # in place of the router's own extraction, which reads setup at SS about
