@@ -1578,13 +1578,55 @@ lane whose only error that lane corrects in the last read step of the first
 pass, so the first pass of every cube must take exactly 4,096 / ``LANES`` + 11
 cycles (267 with 16 lanes).
 
-``+test=rmw_same_entry`` starts with seven flip-queue chases. In each, the
+``+test=rmw_same_entry`` starts with eight flip-queue chases. In each, the
 first pass fills the queues with committed flips, and the second pass sends a
 burst into them while the appliers take the committed ones, so the tail runs
 ahead of the head. Whenever the two are a multiple of 16 slots apart, a flip
 enters at the head's offset in another group of slots while the head's own
-flip leaves through the first read level. Over the seven chases every queue
-meets such a crossing at these distances.
+flip leaves through the first read level. The first-pass count of each queue
+sets the distance at which its burst finds the head, and the crossings run
+from there until the burst ends or the head reaches the last committed flip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - chases
+     - bursts
+     - starting distances (slots)
+   * - 1
+     - queue 0 alone, 32 flips from plane 9
+     - 27
+   * - 2 to 5
+     - every queue at once, 96 flips from planes 1 to 6, about three in four
+       cycles
+     - 40, 58, 90 and 122, each queue taking each once
+   * - 6 and 7
+     - two queues from plane 1 and two from plane 9, 32 flips each, one a
+       cycle
+     - 12 and about 24
+   * - 8
+     - every queue at once, as in chases 2 to 5
+     - 135
+
+In the bursts of one flip a cycle the distance grows by one slot every two
+cycles, and in those that enter every queue at once by one slot in about four.
+The last chase takes every tail past 160 slots, but short of the 175 entries
+at which a queue takes no more flips, so no lane waits for space. A crossing
+at 176 slots cannot happen, because the tail would then stand on the head's
+own slot in a full queue.
+
+``make bench-chase`` binds a probe (``tb/fec3d_chase_probe.sv``) into each
+flip queue, runs ``+test=rmw_same_entry`` and prints for each queue the
+distances at which a push at the head's offset in another group was followed,
+in the next cycle, by the reload of the head's committed flip. It fails unless
+every queue meets every distance in ``CHASE_DISTANCES`` (16 to 160 by
+default), and it also prints each queue's largest head-to-tail distance. The
+table below is its result with seed 1, the seed of sign-off's run
+(``runs/bench-02-queue-chases.rst``), where the largest distances were 166
+to 169 slots. The same bench run
+with ``+seed=2`` to ``+seed=8`` met the same distances, with largest distances
+of at most 172.
 
 .. list-table::
    :header-rows: 1
@@ -1593,13 +1635,13 @@ meets such a crossing at these distances.
    * - queue
      - head-to-tail distances met with the head's flip committed
    * - 0
-     - 16, 32, 48, 64, 80, 96, 112, 128, 144
+     - 16, 32, 48, 64, 80, 96, 112, 128, 144, 160
    * - 1
-     - 16, 32, 48, 64, 80, 96, 112, 128, 144
+     - 16, 32, 48, 64, 80, 96, 112, 128, 144, 160
    * - 2
-     - 16, 48, 64, 80, 96, 112, 128, 144
+     - 16, 32, 48, 64, 80, 96, 112, 128, 144, 160
    * - 3
-     - 16, 32, 64, 80, 96, 112, 128, 144
+     - 16, 32, 48, 64, 80, 96, 112, 128, 144, 160
 
 ``+test=burst`` ends with four cubes whose x and y passes are slowed by
 crossing updates that meet one syndrome bank, and whose errors in held
@@ -1805,9 +1847,11 @@ the check needs. Every survivor of the three draws is one of those listed in
 `Mutants that no port shows`_, and each breaks one of the assertions above.
 The kills that rested on narrow cases before now come from the wider runs:
 in the seed 3 draw the lane-buffer load of lane 0 is caught by
-``+test=last_step``, the first read level's group address of queue 0 by the
-chases of ``+test=rmw_same_entry``, and the push forwarding of queue 2 by the
-early commits of ``+test=overrun``.
+``+test=gaps``, the first read
+level's group address of queue 0 by the chases of ``+test=rmw_same_entry``,
+and the push forwarding of queue 2 by the early commits of
+``+test=overrun`` (``--only mutants --seed 3`` on the bench of
+``runs/bench-02-queue-chases.rst``).
 
 Estimates
 =========

@@ -956,11 +956,13 @@ module fec3d_tb;
   // A flip queue chase. The first pass queues first_count[bank] flips for each cube bank,
   // from single errors in x-lines of planes 32 to 47, and the second pass a burst from
   // burst_planes[bank] planes from burst_z[bank] on, while the applier takes the first
-  // ones. A burst holds two errors in each of the bank's x-lines of its planes, in columns
-  // that no other line of the plane uses, so each makes 32 flips a plane. The tail then
+  // ones. A burst holds two errors in each of the bank's first burst_lines x-lines of its
+  // planes, in columns that no other line of the plane uses, so each makes 2 * burst_lines
+  // flips a plane. Two banks with 16 lines, or four with 8, fill a plane. The tail then
   // runs ahead of the head, and at each multiple of 16 slots between them a flip enters at
   // the head's offset in a group of slots ahead while the head's own flip leaves.
-  function automatic reference_cube queue_chase_cube(string name, int first_count[4], int burst_z[4], int burst_planes[4]);
+  function automatic reference_cube queue_chase_cube(string name, int first_count[4], int burst_z[4], int burst_planes[4],
+                                                     int burst_lines = 16);
     reference_cube cube;
     bit used[LINES];
     int columns[SIDE][SIDE];
@@ -970,6 +972,7 @@ module fec3d_tb;
     int y;
     int z;
     int done;
+    int lines;
     cube = new(.cube_name(name));
     cube.encode(random, 1'b0);
     foreach (used[index]) begin
@@ -1005,8 +1008,10 @@ module fec3d_tb;
 
       // second pass: the burst
       for (z = burst_z[bank]; z < burst_z[bank] + burst_planes[bank]; z++) begin
+        lines = 0;
         for (y = 0; y < SIDE; y++) begin
-          if ((y / 4 + z) % 4 == bank) begin
+          if ((y / 4 + z) % 4 == bank && lines < burst_lines) begin
+            lines++;
             cube.flip(columns[z][taken[z]], y, z);
             cube.flip(columns[z][taken[z] + 1], y, z);
             taken[z] += 2;
@@ -1018,42 +1023,40 @@ module fec3d_tb;
     return cube;
   endfunction
 
-  // Seven chases. The first, with queue 0 alone, meets the head at 32 slots. In the six
-  // others each queue meets most distances from 16 to 144 slots. In the first four of
-  // them, queue q takes the two-plane burst of order (q + chase) mod 4, from planes 1, 9,
-  // 17 and 25 in this order. The lanes stall while each burst enters its queue, so
-  // the bursts find the heads about 5, 43, 80 and 119 slots on. A burst starts at the
-  // distance that the first count leaves, and as the head can pass only the committed
-  // flips, it ends at twice that distance, or 32 slots further. The starting distances
-  // 32, 58, 90 and 122 thus reach 32 and 48, 64 and 80, 96 and 112, and 128 and 144. The
-  // last two chases take two queues each from 12 to 24 slots, from plane 1.
+  // Eight chases. The first, with queue 0 alone, meets the head at 32 slots. In the next
+  // four, every queue takes 96 flips at once from planes 1 to 6, which enter each queue at
+  // about three in four cycles while the head leaves at one in two, so the distance grows
+  // by one slot in four cycles. These bursts find every head 5 slots on, and in chase c
+  // queue q starts from entry (q + c) mod 4 of starts: 40 slots reach 48, 58 reach 64 and
+  // 80, 90 reach 96 and 112, and 122 reach 128 and 144. In the next two, two queues go
+  // from 12 slots to 16, from plane 1, at one flip a cycle, and the two others from 24
+  // slots to 32, from plane 9, where their heads stand 26 slots on. In the last, all four
+  // queues take the burst of the first four from 135 slots, so each tail passes 160 and
+  // stops short of the 175 entries at which the queue takes no more flips.
   task automatic send_queue_chases();
-    int heads[4];
-    int starts[4][4];
+    int starts[4];
     int first_count[4];
     int burst_z[4];
     int burst_planes[4];
-    int order;
     // queue 0 alone first, its burst meeting the head in group 1 from group 3
     send_cube(queue_chase_cube("queue_chase", '{48, 0, 0, 0}, '{9, 0, 0, 0}, '{1, 0, 0, 0}), 0);
 
-    heads = '{5, 43, 80, 119};
-    starts = '{'{122, 122, 58, 32}, '{90, 90, 32, 122}, '{58, 32, 122, 90}, '{32, 58, 90, 58}};
+    starts = '{40, 58, 90, 122};
     for (int chase = 0; chase < 6; chase++) begin
       for (int queue = 0; queue < 4; queue++) begin
-        order = (queue + chase) % 4;
         if (chase < 4) begin
-          burst_z[queue] = 1 + 8 * order;
-          burst_planes[queue] = 2;
-          first_count[queue] = heads[order] + starts[chase][queue];
-        end else begin
           burst_z[queue] = 1;
-          burst_planes[queue] = queue / 2 == chase - 4 ? 1 : 0;
-          first_count[queue] = queue / 2 == chase - 4 ? heads[0] + 12 : 0;
+          burst_planes[queue] = 6;
+          first_count[queue] = 5 + starts[(queue + chase) % 4];
+        end else begin
+          burst_z[queue] = queue / 2 == chase - 4 ? 1 : 9;
+          burst_planes[queue] = 1;
+          first_count[queue] = queue / 2 == chase - 4 ? 5 + 12 : 26 + 24;
         end
       end
-      send_cube(queue_chase_cube($sformatf("queue_chase%0d", chase + 1), first_count, burst_z, burst_planes), 0);
+      send_cube(queue_chase_cube($sformatf("queue_chase%0d", chase + 1), first_count, burst_z, burst_planes, chase < 4 ? 8 : 16), 0);
     end
+    send_cube(queue_chase_cube("queue_chase7", '{140, 140, 140, 140}, '{1, 1, 1, 1}, '{6, 6, 6, 6}, 8), 0);
   endtask
 
   // The queue chases go first, while the queues start at slot 0
@@ -1084,7 +1087,7 @@ module fec3d_tb;
         end
         driver.idle(1);
       end
-      follow_cubes(12);
+      follow_cubes(13);
     join
     wait_drained();
   endtask
