@@ -139,3 +139,49 @@ eco_differences = work=$$(realpath -m $(3)) && rm -rf $$work && mkdir -p $$work/
   ( cd $$work && $(PIN) $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; test $$? -le 2 -a -f report.json ) && \
   python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" $$work/report.json > $$work/verdict.txt && \
   python3 tools/witness_patterns.py $$work/patterns.json $$work/report.json
+
+# Flip-queue crossings of the bench's +test=rmw_same_entry run, measured by a
+# probe bound into each flip queue, outside sign-off's runs. The bench is
+# built as bench-assertions builds it. The target prints the head-to-tail
+# distances at which each queue met a crossing and its largest distance, and
+# fails unless the run passes and every queue meets every distance in
+# CHASE_DISTANCES.
+CHASE_DIR = $(abspath $(BUILD))/bench_chase
+CHASE_PROBE := tb/fec3d_chase_probe.sv
+CHASE_DISTANCES ?= 16 32 48 64 80 96 112 128 144 160
+CHASE_LOG = $(CHASE_DIR)/run.log
+
+.PHONY: bench-chase
+bench-chase:
+	@test -f $(CHASE_PROBE) || { echo "bench-chase: no probe $(CHASE_PROBE)"; exit 1; }
+	@rm -rf $(CHASE_DIR) && mkdir -p $(CHASE_DIR)
+	@echo "bench-chase: building, logs in $(CHASE_DIR)"
+	@$(PIN) verilator $(VERILATOR_OPTIONS) --cc --main --exe --prefix Vbench --top-module fec3d_tb -o bench \
+	  --Mdir $(CHASE_DIR) -Itb -Irtl $(LONG_WORKLOAD_FILES) $(CHASE_PROBE) > $(CHASE_DIR)/verilate.log 2>&1 \
+	  || { tail -20 $(CHASE_DIR)/verilate.log; echo "bench-chase: the bench was not built"; exit 1; }
+	@$(PIN) $(MAKE) -s -j $(VERIFY_THREADS) -C $(CHASE_DIR) -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(CHASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(CHASE_DIR)/build.log; echo "bench-chase: the bench was not built"; exit 1; }
+	@$(PIN) $(CHASE_DIR)/bench +verilator+seed+1 +test=rmw_same_entry +period_ns=$(LONG_WORKLOAD_PERIOD_NS) > $(CHASE_LOG) 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -E '^BENCH' $(CHASE_LOG) | tail -1 | grep -qx 'BENCH PASS' \
+	    || grep -qE 'BENCH FAIL|%Error|Assertion failed' $(CHASE_LOG); then \
+	  grep -E 'BENCH|Error|ssertion' $(CHASE_LOG) | head -20; \
+	  echo "bench-chase: the run failed (exit $$status), see $(CHASE_LOG)"; exit 1; \
+	fi; \
+	echo "bench-chase: distances met, against $(CHASE_DISTANCES)"; \
+	awk -v need="$(CHASE_DISTANCES)" ' \
+	  / crossings/ && match($$2, /g_queue\[[0-9]+\]/) { \
+	    queue = substr($$2, RSTART + 8, RLENGTH - 9); seen[queue] = 1; met_list = ""; \
+	    for (field = 4; field <= NF; field++) { met[queue, $$field] = 1; met_list = met_list " " $$field; } \
+	    list[queue] = met_list; } \
+	  / largest distance/ && match($$2, /g_queue\[[0-9]+\]/) { \
+	    queue = substr($$2, RSTART + 8, RLENGTH - 9); largest[queue] = $$5 + 0; } \
+	  END { count = split(need, distance, " "); failed = 0; \
+	    for (queue = 0; queue < 4; queue++) { \
+	      if (!(queue in seen)) { print "queue " queue ": no probe output"; failed = 1; continue; } \
+	      missed = ""; \
+	      for (step = 1; step <= count; step++) if (!((queue, distance[step]) in met)) missed = missed " " distance[step]; \
+	      printf "queue %d:%s%s, largest distance %d\n", queue, list[queue], missed == "" ? "" : " (misses" missed ")", largest[queue]; \
+	      if (missed != "") failed = 1; } \
+	    exit failed; }' $(CHASE_LOG) \
+	  && echo "bench-chase: passed" || { echo "bench-chase: failed, see $(CHASE_LOG)"; exit 1; }
