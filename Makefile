@@ -72,7 +72,7 @@ ECO_TIMING_INPUTS := $(FLOW_LIBRARY) flow/eco_timing.tcl $(SDC_FUNC)
 FINAL_INPUTS := $(FLOW_LIBRARY) flow/final.tcl $(SDC_FUNC)
 GDS_INPUTS := tools/finish.mk
 EXTRACT_INPUTS := flow/extract.tcl tools/finish.mk
-VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/view_headers.py
+VIEWS_INPUTS := $(FLOW_LIBRARY) flow/views.tcl flow/spare_list.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/view_headers.py tools/check_hooks.tcl
 
 .PHONY: all synth floorplan pdn place report picture early clock route detail hold eco_timing final extract gds routed-picture views
 .PHONY: clean check-floorplan ci flow-gates FORCE

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/spare_list.tcl
 source $flow_dir/scan.tcl
+source $::env(CHECK_HOOKS)
 read_stage final $design
 source $platform/setRC.tcl
 set views_dir [stage_dir views]
@@ -31,6 +32,10 @@ switch $::env(VIEW) {
     set copy [open $model_sdc w]
     puts $copy [join $kept \n]
     close $copy
+
+    # Each input of a gate is timed alone, as sign-off's timer and an
+    # integrating design's timer read the Liberty tables (flow/corner.tcl).
+    time_inputs_one_at_a_time
 
     # Couplings go into the SPEF, and the timer sees the wires only once
     # the SPEF is read back.
