@@ -32,9 +32,11 @@ failing case yet, the row says that it is open and why.
        typical-only SRAM views), with forwarding for the next cycle. All other
        macro outputs stay registered.
      - ``+test=rmw_same_entry`` (updates 0 to 3 cycles apart in each pass
-       axis, four and eight flips into one cube word, and a queue chase in
-       which a burst enters bank 0's queue while the flips of the pass
-       before are applied, against the model)
+       axis, four and eight flips into one cube word, and eight queue chases
+       in which bursts enter the queues while the flips of the pass before
+       are applied, meeting every head-to-tail distance from 16 to 160 slots
+       on all four queues as ``make bench-chase`` measures, against the
+       model)
    * - R2
      - After an idle gap of 6 cycles between cubes, 12 of every 16 fill
        writes meet a drain read on the same single-port bank (also gaps of 4,
