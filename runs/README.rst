@@ -109,13 +109,13 @@ rest on the SRAMs' typical-only views are estimates.
      - 85,155 / 108,679 (A), 108,678 (A+a), 108,677 (B) routed; ECOs: 0 added, moved or resized
      - `whole runs 6 to 9 <whole-06-09-release.rst>`_, `ECO rounds <eco-01-revision-b.rst>`_
    * - 9
-     - 7594f04 (A+a), 1de4d33 (A and B: bench chases, timing models), no layout change
+     - 7594f04 (run 10), 1de4d33 (runs 11 to 13: bench chases, timing models), no layout change
      - 16
-     - GDS of release 1.0, whole sign-off runs 10 (A+a, release), 11 (A, release) and 12 (B, release): SIGNOFF PASS
+     - GDS of release 1.0, whole sign-off runs 10 (A+a, release, 7594f04), 11 (A, release), 12 (B, release) and 13 (A+a, release): SIGNOFF PASS
      - +33.0 (sign-off, all three), +32.9 (checks, each gate input timed alone)
      - 0
      - +9.9 (A, A+a), +10.7 (B) at FF (sign-off)
      - 0
      - 0
      - as run 8
-     - `whole runs 10 to 12 <whole-10-12-after-release.rst>`_, `chases <bench-02-queue-chases.rst>`_
+     - `whole runs 10 to 13 <whole-10-12-after-release.rst>`_, `chases <bench-02-queue-chases.rst>`_

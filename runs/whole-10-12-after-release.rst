@@ -1,4 +1,4 @@
-Whole sign-off runs 10 to 12: A+a's release run, and the commits after release 1.0
+Whole sign-off runs 10 to 13: A+a's release runs, and the commits after release 1.0
 ===================================================================================
 
 Release 1.0 stays commit a2f27a3. After it, main changed the testbench (the
@@ -172,6 +172,48 @@ processor time.
 Whole run 13: A+a, release, commit 1de4d33
 -------------------------------------------
 
-``signoff run signoff/fec3d_eco_a.toml --release`` on the same build
-started after whole run 12 and had not finished when this record was
-committed; it has no result here.
+``signoff run signoff/fec3d_eco_a.toml --release`` against the record of
+whole run 8, on the same build, after whole run 12 (76 min, all 15 cores;
+CI ran on eight of them for its first 44 min)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 130 s
+    PASS  bench        15 of 15 items passed, 131 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 179 s
+    PASS  crossings    8 of 8 items passed, 475 s
+    PASS  coverage     3 of 3 items passed, 645 s
+    PASS  equiv        6 of 6 items passed, 728 s
+    PASS  mutants      2 of 2 items passed, 778 s
+    PASS  placement    4 of 4 items passed, 875 s
+    PASS  frozen       4 of 4 items passed, 954 s
+    PASS  gatesim      22 of 22 items passed, 1362 s
+    PASS  lvs          7 of 7 items passed, 1607 s
+    PASS  rtl          7 of 7 items passed, 2158 s
+    PASS  grid         7 of 7 items passed, 2365 s
+    PASS  macros       15 of 15 items passed, 2408 s
+    PASS  parasitics   3 of 3 items passed, 2422 s
+    PASS  electrical   13 of 13 items passed, 2422 s
+    PASS  slack        36 of 36 items passed, 2438 s
+    PASS  drc          3 of 3 items passed, 2439 s
+    PASS  corners      11 of 11 items passed, 2442 s
+    PASS  power        4 of 4 items passed, 2443 s
+    PASS  ir           2 of 2 items passed, 2922 s
+    PASS  exceptions   3 of 3 items passed, 3783 s
+    PASS  constrained  19 of 19 items passed, 3784 s
+    PASS  clocks       16 of 16 items passed, 3785 s
+    PASS  sdc          21 of 21 items passed, 3785 s
+    PASS  routing      6 of 6 items passed, 4551 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS fec3d_eco_a: 31 passed; not applicable: antenna, levels, faults
+
+Setup +33.0 ps at SS and hold +9.9 ps at FF; 255.0 mW; IR drop 1.75%; 0
+cells added, 1 removed, 0 moved or resized and 37 nets rerouted against
+revision A's routed database. Mutants on A+a's RTL: 30 of 30 over all
+modules and 17 of 20 in control logic (survivors 90, 103 and 109). The
+bench's eleven runs took 28.2 s of processor time.
