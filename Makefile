@@ -230,6 +230,33 @@ timing-groups: final extract
 	TIMING_SPEF=$(TIMING_SPEF) CORNER=SS $(call run_layout,flow/timing_groups.tcl,$(CHECK_DIR)/timing_groups.log) \
 	  && echo "timing-groups: $(CHECK_DIR)/timing_groups_func_SS.txt, timing_cones_func_SS.txt"
 
+# The flow's readings of the final layout at each corner (every pulse width
+# check, the block's timing model, the power of the clock gates) on its own
+# copy of the sequential Liberty, which takes the clock gate's ENA/SE
+# condition out of every group, and on a copy that keeps it in the power
+# and pulse-width groups as sign-off's copy does. It prints which readings
+# differ; runs/timing-02-clock-gate-condition.rst records a run.
+.PHONY: clock-gate-condition
+CONDITION_DIR ?= $(BUILD)_condition
+clock-gate-condition: views
+	@rm -rf $(CONDITION_DIR) && mkdir -p $(CONDITION_DIR)/flow/lib $(CONDITION_DIR)/kept/lib
+	@for corner in SS TT FF; do \
+	  for vt in $(VT_TAGS); do \
+	    lib=asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
+	    python3 scripts/timing_only_condition.py $(LIB)/$$lib $(CONDITION_DIR)/kept/lib/$$lib || exit 1; \
+	  done; \
+	  for copy in flow kept; do \
+	    FLOW_BUILD=$(CONDITION_DIR)/$$copy MODE=func CORNER=$$corner CHECK_SPEF=$(BUILD)/views/$(DESIGN)_$$corner.spef \
+	      $(call run_layout,flow/clock_gate_condition.tcl,$(CONDITION_DIR)/$${copy}_$$corner.log) \
+	      || { tail -5 $(CONDITION_DIR)/$${copy}_$$corner.log; exit 1; }; \
+	  done; \
+	  for reading in pulse_width.txt lib power.txt power_gates.txt; do \
+	    if cmp -s $(CONDITION_DIR)/flow/condition/func_$$corner.$$reading $(CONDITION_DIR)/kept/condition/func_$$corner.$$reading; \
+	    then echo "clock-gate-condition: $$corner $$reading: equal"; \
+	    else echo "clock-gate-condition: $$corner $$reading: differs"; fi; \
+	  done; \
+	done
+
 # Gates of every landing: constraints, slack, macros, supplies, routes and
 # router markers. Slack misses pass only where signoff/pending lists them.
 flow-gates: check-reports

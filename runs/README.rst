@@ -119,3 +119,8 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - as run 8
      - `whole runs 10 to 13 <whole-10-12-after-release.rst>`_, `chases <bench-02-queue-chases.rst>`_
+
+Measurements that changed no layout have records of their own:
+`clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
+readings on its copy of the sequential Liberty against a copy that keeps the
+clock gate's condition, on the layout of release 1.0).
