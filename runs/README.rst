@@ -119,6 +119,17 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - as run 8
      - `whole runs 10 to 13 <whole-10-12-after-release.rst>`_, `chases <bench-02-queue-chases.rst>`_
+   * - 10
+     - 341911d (release 1.1: revision A, A+a and revision B from one clean clone), no layout change
+     - 16
+     - GDS of release 1.0 rebuilt to its digests, whole sign-off runs 14 (A), 15 (A+a) and 16 (B), each with the release bars: SIGNOFF PASS
+     - +33.0 (sign-off, all three)
+     - 0
+     - +9.9 (A, A+a), +10.7 (B) at FF (sign-off)
+     - 0
+     - 0
+     - as run 8
+     - `whole runs 14 to 16 <whole-14-16-release-1-1.rst>`_
 
 Measurements that changed no layout have records of their own:
 `clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
