@@ -347,8 +347,8 @@ Registers
      - ``ID``
      - RO
      - 0xFEC30A10 (0xFEC30A20 with 32 lanes)
-     - [31:16] 0xFEC3, [15:8] revision (0x0A for A, 0x0B for B), [7:0]
-       ``LANES``
+     - [31:16] 0xFEC3, [15:8] revision (0x0A for A, 0x1A for A with ECO a
+       alone, 0x0B for B), [7:0] ``LANES``
    * - 0x004
      - ``CTRL``
      - RW

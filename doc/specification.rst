@@ -1873,7 +1873,18 @@ Revision B is revision A with two ECOs. Each is a script on the routed
 database of revision A, with the RTL change as a patch, proved equivalent to
 the patched RTL. Each ECO adds at most 150 cells and moves or resizes at most
 1% of the instances, and new flops go onto existing clock leaves and scan
-chains. Revision B reads 0x0B in the revision field of ``ID``.
+chains. Both ECOs are metal-only changes: every cell of revision A, fill
+included, keeps its place, the patches take spare cells, and a gate whose
+output a patch replaces stays where it is with its output cut free and its
+inputs tied low, as a reclaimed spare. Revision B therefore uses revision
+A's base masks.
+
+The revision field of ``ID`` tells the three layouts that can ship apart.
+Revision A reads 0x0A, revision A with ECO a alone (A+a) reads 0x1A, and
+revision B reads 0x0B. A+a behaves as revision A at every port and register
+and differs only in power, so without its own value a driver or tester could
+not tell it from revision A. The value is a constant of the read multiplexer
+and changes through metal like the rest of the patch.
 
 Idle stop. Once a cube has converged, revision B stops the passes and closes
 the lane and queue clock gates until the next window. The skipped passes count

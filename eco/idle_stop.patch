@@ -23,3 +23,14 @@
    assign early_commit = phase == PHASE_PASS && !commit_through && !cut && !barrier && stuck_seen && early_fits;
    assign issue = reading && !stall_seen && !stop;
  
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
+@@ -37,7 +37,7 @@
+   output logic [3:0]  cfg_pass_limit
+ );
+ 
+-  localparam logic [7:0] REVISION = 8'h0A;
++  localparam logic [7:0] REVISION = 8'h1A;
+   localparam logic [3:0] PASSES_PER_WINDOW = 4'(3 * LANES / 8);
+   localparam int RESULT_W = 64;
+ 

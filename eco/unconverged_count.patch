@@ -15,7 +15,7 @@
    output logic [3:0]  cfg_pass_limit
  );
  
--  localparam logic [7:0] REVISION = 8'h0A;
+-  localparam logic [7:0] REVISION = 8'h1A;
 +  localparam logic [7:0] REVISION = 8'h0B;
    localparam logic [3:0] PASSES_PER_WINDOW = 4'(3 * LANES / 8);
    localparam int RESULT_W = 64;

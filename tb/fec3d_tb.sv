@@ -323,7 +323,7 @@ module fec3d_tb;
       end
     join
     apb.read(ADDRESS_ID, data);
-    if (data[31:16] !== 16'hFEC3 || (data[15:8] !== 8'h0A && data[15:8] !== 8'h0B) || (data[7:0] !== 8'd32 && data[7:0] !== 8'd16)) begin
+    if (data[31:16] !== 16'hFEC3 || (data[15:8] !== 8'h0A && data[15:8] !== 8'h1A && data[15:8] !== 8'h0B) || (data[7:0] !== 8'd32 && data[7:0] !== 8'd16)) begin
       bench_log::error($sformatf("ID reads %h", data));
     end
     lanes = data[7:0] == 8'd16 ? 16 : 32;
@@ -392,7 +392,7 @@ module fec3d_tb;
     apb.read(ADDRESS_IRQ_ENABLE, enable);
     apb.read(ADDRESS_UNCONVERGED, unconverged);
     pclk_cycles(3);
-    wanted = |(status[2:0] & enable[2:0]) && (revision == 8'h0A || unconverged[7:0] == 8'd0);
+    wanted = |(status[2:0] & enable[2:0]) && (revision != 8'h0B || unconverged[7:0] == 8'd0);
     if (irq !== wanted) begin
       bench_log::error($sformatf("%s: irq %b with IRQ_STATUS %h, IRQ_ENABLE %h, UNCONVERGED %h", where, irq, status, enable, unconverged));
     end
