@@ -318,7 +318,7 @@ ci:
 # under build/$(DESIGN), build/$(DESIGN)_eco_a and build/$(DESIGN)_revb.
 SIGNOFF_CONFIGS ?= $(DESIGN) $(DESIGN)_eco_a $(DESIGN)_b
 SIGNOFF_STEPS := scan-sim xcheck equivalence own-checks eco-equivalence-a eco-macros-a eco-own-checks-a \
-  eco-equivalence-b eco-macros-b eco-own-checks-b views-check eco-views-check
+  eco-equivalence-b eco-macros-b eco-own-checks-b views-check eco-views-check eco-a-check revision-b-check
 # e.g. --record, which writes the run's figures to runs/signoff.csv, or
 # --release, which compares them with the recorded ones and so cannot go with
 # --record; SIGNOFF_FLAGS_<configuration> sets one configuration's flags

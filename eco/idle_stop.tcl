@@ -20,24 +20,22 @@ set before [placement_record]
 
 # The patch sits beside the sequencer and the lane and queue gate enables,
 # so it takes the spares of the seq clusters first and the field clusters
-# after them. A gate further than this from its place becomes a new cell
-# (um): one period of 709 ps has no room for a long detour.
-set spare_patterns {spare_seq_* spare_field_*}
+# after them, no further than 40 um from its place: one period of 709 ps
+# has no room for a long detour. The new revision bit of ID is on pclk
+# beside the APB registers and reaches up to 80 um into the apb clusters.
+set spare_reach [dict create spare_seq_* 40.0 spare_field_* 40.0 spare_apb_* 80.0]
 set flop_patterns [dict create clk {spare_seq_*flop* spare_field_*flop*}]
-set spare_reach 40.0
 
-# The patch comes mapped several ways; the mapping that needs the fewest new
-# cells on the spares left is taken.
-lassign [choose_patch_plan $::env(ECO_PLAN) $spare_patterns $flop_patterns $spare_reach] plan lines
+# The patch comes mapped several ways; the mapping that leaves the fewest
+# cells without a spare is taken.
+lassign [choose_patch_plan $::env(ECO_PLAN) $spare_reach $flop_patterns] plan lines
 write_lines $report_dir/plans.txt $lines
 
-# Fill makes room for new cells and comes back after routing. Every cell
-# that is there now is locked, so only new cells move.
-remove_fillers
-set locked [lock_placement]
+# Every cell of the start database, fill included, stays where it is: the
+# round changes wires and vias only.
 global_route -start_incremental
 
-set result [apply_patch $plan a $spare_patterns $flop_patterns $spare_reach]
+set result [apply_patch $plan a $spare_reach $flop_patterns]
 write_lines $report_dir/patch.txt [dict get $result report]
 
 # The old logic of the two signals now drives nothing.
@@ -45,10 +43,8 @@ set touched {}
 foreach name [dict get $result touched] {
   dict set touched $name 1
 }
-set removed [sweep_dead_logic touched]
-write_lines $report_dir/removed.txt $removed
-
-place_new_cells $locked
+set reclaimed [reclaim_dead_logic touched]
+write_lines $report_dir/reclaimed.txt $reclaimed
 
 # the changed nets are routed again; other wires stay
 set rerouted [dict keys $touched]
@@ -57,17 +53,10 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/antenna.txt]
-if {$antennas > 0} {
-  repair_antennas -ratio_margin 30
-  detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $report_dir/antenna.txt]
-}
 
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
 write_db $report_dir/routed.odb
 
 lassign [placement_changes $before [placement_record]] added removed_cells moved resized
-write_eco_summary $report_dir/summary.txt $result $added $removed_cells $moved $resized $rerouted $violations $antennas
+write_eco_summary $report_dir/summary.txt $result $added $removed_cells $moved $resized $reclaimed $rerouted $violations $antennas

@@ -278,15 +278,19 @@ eco-own-checks-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
 eco-own-checks-b: $(ECO_B_BUILD)/final/$(DESIGN).gds
 	$(call eco_own_checks,$(ECO_B_BUILD))
 
-# Pictures of each round: the area round the changed cells, each in a red
-# box, into runs/ (generated; flow/eco_picture.tcl, then mark_picture)
+# Pictures of each round: the area round the changed cells (spares taken
+# and gates reclaimed), each in a red box, into runs/ (generated;
+# flow/eco_picture.tcl, then mark_picture). The image tool's date chunks
+# are left out, so a rebuild gives the same bytes.
 .PHONY: eco-picture-a eco-picture-b
-eco_cells = awk '$$1 == "register" { print $$4; next } $$3 == "on" || $$3 == "new" { print $$4 }' $(1)/eco/patch.txt > $(1)/eco/changed_cells.txt
+eco_cells = { awk '$$1 == "register" { print $$4; next } $$3 == "on" { print $$4 }' $(1)/eco/patch.txt; \
+  awk '{ print $$1 }' $(1)/eco/reclaimed.txt; } > $(1)/eco/changed_cells.txt
 define eco_picture
 	$(call eco_cells,$(1))
 	PICTURE_DEF=$(1)/final/$(DESIGN).def PICTURE_FILE=$(1)/eco/picture.png ECO_CELLS=$(1)/eco/changed_cells.txt \
 	  $(call run_picture,flow/eco_picture.tcl,$(1)/eco/picture.log)
 	$(call mark_picture,$(1)/eco/picture.png,$(1)/eco/picture.png.marks,$(2),$(1)/eco/picture.log)
+	python3 scripts/png_without_date.py $(2)
 endef
 
 eco-picture-a: $(ECO_A_BUILD)/final/$(DESIGN).gds
@@ -329,3 +333,21 @@ handoff:
 	cp $(addprefix $(BUILD)/views/,$(HANDOFF_VIEWS)) handoff/revision_a/
 	cp $(addprefix $(ECO_B_BUILD)/views/,$(HANDOFF_VIEWS)) handoff/revision_b/
 	cp $(ECO_A_BUILD)/views/$(DESIGN)_spares.txt handoff/eco_a/
+
+# Digests of each round's DEF and GDS, written at its sign-off and checked by
+# make signoff, so a rebuild that differs from the signed-off layout fails
+# (scripts/layout_digest.py; the GDS digest leaves out the merge's dates)
+ECO_A_DIGESTS := signoff/eco_a.digests
+REVISION_B_DIGESTS := signoff/revision_b.digests
+.PHONY: eco-a-record eco-a-check revision-b-record revision-b-check
+eco-a-record: $(ECO_A_BUILD)/final/$(DESIGN).gds
+	python3 scripts/layout_digest.py write $(ECO_A_DIGESTS) $(ECO_A_BUILD)/final/$(DESIGN).def $<
+
+eco-a-check: $(ECO_A_BUILD)/final/$(DESIGN).gds
+	python3 scripts/layout_digest.py check $(ECO_A_DIGESTS) $(ECO_A_BUILD)/final/$(DESIGN).def $<
+
+revision-b-record: $(ECO_B_BUILD)/final/$(DESIGN).gds
+	python3 scripts/layout_digest.py write $(REVISION_B_DIGESTS) $(ECO_B_BUILD)/final/$(DESIGN).def $<
+
+revision-b-check: $(ECO_B_BUILD)/final/$(DESIGN).gds
+	python3 scripts/layout_digest.py check $(REVISION_B_DIGESTS) $(ECO_B_BUILD)/final/$(DESIGN).def $<

@@ -20,24 +20,20 @@ set report_dir [stage_dir eco]
 set before [placement_record]
 
 # All of the patch is on pclk (10 ns) beside the APB registers: it takes
-# the spares of the apb clusters, and a gate reaches further than in the
-# core clock's logic before it becomes a new cell (um).
-set spare_patterns {spare_apb_*}
+# the spares of the apb clusters, up to 80 um from its place.
+set spare_reach [dict create spare_apb_* 80.0]
 set flop_patterns [dict create pclk {spare_apb_*flop*}]
-set spare_reach 80.0
 
-# The patch comes mapped several ways; the mapping that needs the fewest new
-# cells on the spares left is taken.
-lassign [choose_patch_plan $::env(ECO_PLAN) $spare_patterns $flop_patterns $spare_reach] plan lines
+# The patch comes mapped several ways; the mapping that leaves the fewest
+# cells without a spare is taken.
+lassign [choose_patch_plan $::env(ECO_PLAN) $spare_reach $flop_patterns] plan lines
 write_lines $report_dir/plans.txt $lines
 
-# Fill makes room for new cells and comes back after routing. Every cell
-# that is there now is locked, so only new cells move.
-remove_fillers
-set locked [lock_placement]
+# Every cell of the start database, fill included, stays where it is: the
+# round changes wires and vias only.
 global_route -start_incremental
 
-set result [apply_patch $plan b $spare_patterns $flop_patterns $spare_reach]
+set result [apply_patch $plan b $spare_reach $flop_patterns]
 write_lines $report_dir/patch.txt [dict get $result report]
 
 # The chains keep their order and length: the count's flops were spares in
@@ -51,10 +47,8 @@ set touched {}
 foreach name [dict get $result touched] {
   dict set touched $name 1
 }
-set removed [sweep_dead_logic touched]
-write_lines $report_dir/removed.txt $removed
-
-place_new_cells $locked
+set reclaimed [reclaim_dead_logic touched]
+write_lines $report_dir/reclaimed.txt $reclaimed
 
 # the changed nets are routed again; other wires stay
 set rerouted [dict keys $touched]
@@ -63,17 +57,10 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/antenna.txt]
-if {$antennas > 0} {
-  repair_antennas -ratio_margin 30
-  detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $report_dir/antenna.txt]
-}
 
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
 write_db $report_dir/routed.odb
 
 lassign [placement_changes $before [placement_record]] added removed_cells moved resized
-write_eco_summary $report_dir/summary.txt $result $added $removed_cells $moved $resized $rerouted $violations $antennas
+write_eco_summary $report_dir/summary.txt $result $added $removed_cells $moved $resized $reclaimed $rerouted $violations $antennas

@@ -1,29 +1,4 @@
-# Procedures for an ECO round on a routed database: only new and resized cells move
-
-proc lock_placement {} {
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-# Cells that the round removed are passed over.
-proc unlock_placement {locked} {
-  foreach inst $locked {
-    catch {$inst setPlacementStatus PLACED}
-  }
-}
-
-# New cells are placed beside the pins they drive, then legalised
-proc place_new_cells {locked} {
-  detailed_placement
-  unlock_placement $locked
-  check_placement -verbose
-}
+# Procedures for an ECO round on a routed database: no cell moves
 
 # Functional patch
 #
@@ -283,19 +258,25 @@ proc patch_places {plan registers} {
   return $place
 }
 
-# Each patch cell onto the nearest free spare of its master within
-# max_distance microns of its place, or "" for a new cell. Nothing is
-# changed yet.
-proc assign_spares {plan place spare_patterns max_distance} {
-  set spares [free_spares $spare_patterns]
-  set limit [dbu $max_distance]
+# Each patch cell onto the nearest free spare of its master within the
+# reach of the spare's pattern (a dict of pattern to microns), or "" where
+# none is. Nothing is changed yet.
+proc assign_spares {plan place reach} {
+  set spares [free_spares [dict keys $reach]]
   set assignment {}
   dict for {cell entry} [dict get $plan cells] {
     set master_name [lindex $entry 0]
     lassign [dict get $place $cell] x y
     set candidates [expr {[dict exists $spares $master_name] ? [dict get $spares $master_name] : {}}]
-    lassign [nearest_of $candidates $x $y] inst distance
-    if {$inst ne "" && $distance <= $limit} {
+    set within {}
+    foreach inst $candidates {
+      lassign [inst_centre $inst] ix iy
+      if {abs($ix - $x) + abs($iy - $y) <= [dbu [spare_reach_of $inst $reach]]} {
+        lappend within $inst
+      }
+    }
+    lassign [nearest_of $within $x $y] inst distance
+    if {$inst ne ""} {
       dict set spares $master_name [lsearch -all -inline -not -exact $candidates $inst]
       dict set assignment $cell [list $inst $distance]
     } else {
@@ -305,25 +286,34 @@ proc assign_spares {plan place spare_patterns max_distance} {
   return $assignment
 }
 
-# Of several mappings of one patch, the plan that needs the fewest new
-# cells on these spares, then the fewest cells
-proc choose_patch_plan {paths spare_patterns flop_patterns max_distance} {
+proc spare_reach_of {inst reach} {
+  dict for {pattern microns} $reach {
+    if {[string match $pattern [$inst getName]]} {
+      return $microns
+    }
+  }
+  return 0
+}
+
+# Of several mappings of one patch, the plan that leaves the fewest cells
+# without a spare, then the fewest cells
+proc choose_patch_plan {paths reach flop_patterns} {
   set best ""
   set lines {}
   foreach path $paths {
     set plan [read_patch_plan $path]
     set registers [choose_register_flops $plan $flop_patterns]
-    set assignment [assign_spares $plan [patch_places $plan $registers] $spare_patterns $max_distance]
-    set new 0
+    set assignment [assign_spares $plan [patch_places $plan $registers] $reach]
+    set missing 0
     dict for {cell entry} $assignment {
       if {[lindex $entry 0] eq ""} {
-        incr new
+        incr missing
       }
     }
     set cells [dict size [dict get $plan cells]]
-    lappend lines [format "%-40s %3d cells, %3d of them new" [file tail $path] $cells $new]
-    if {$best eq "" || $new < [lindex $best 1] || ($new == [lindex $best 1] && $cells < [lindex $best 2])} {
-      set best [list $plan $new $cells [file tail $path]]
+    lappend lines [format "%-40s %3d cells, %3d without a spare" [file tail $path] $cells $missing]
+    if {$best eq "" || $missing < [lindex $best 1] || ($missing == [lindex $best 1] && $cells < [lindex $best 2])} {
+      set best [list $plan $missing $cells [file tail $path]]
     }
   }
   lappend lines "taken: [lindex $best 3]"
@@ -331,14 +321,13 @@ proc choose_patch_plan {paths spare_patterns flop_patterns max_distance} {
 }
 
 # Apply a patch plan. Patch cells go onto the nearest free spare of their
-# master among the spares that the patterns name, within max_distance
-# microns of their place; where none is left, a new cell is placed there.
-# New registers take free spare flops on their clock, from the patterns in
-# flop_patterns (a dict of clock to patterns). Returns a dict of the cells
-# added, spares used, loads moved, and the nets whose pins changed.
-proc apply_patch {plan tag spare_patterns flop_patterns max_distance} {
+# master within reach (a dict of spare pattern to microns). New registers
+# take free spare flops on their clock, from the patterns in flop_patterns
+# (a dict of clock to patterns). The round adds no cell: a patch cell with no
+# spare in reach stops it, and the error names that logic. Returns a dict of
+# the spares used, loads moved, and the nets whose pins changed.
+proc apply_patch {plan tag reach flop_patterns} {
   set touched {}
-  set added {}
   set used {}
   set report {}
   set aliases [dict get $plan aliases]
@@ -346,7 +335,18 @@ proc apply_patch {plan tag spare_patterns flop_patterns max_distance} {
   # places and spares, chosen before anything changes
   set registers [choose_register_flops $plan $flop_patterns]
   set place [patch_places $plan $registers]
-  set assignment [assign_spares $plan $place $spare_patterns $max_distance]
+  set assignment [assign_spares $plan $place $reach]
+  set missing {}
+  dict for {cell entry} $assignment {
+    if {[lindex $entry 0] ne ""} continue
+    lassign [dict get $place $cell] x y
+    set master_name [lindex [dict get $plan cells $cell] 0]
+    set loads [lmap {pin name} [lindex [dict get $plan cells $cell] 1] {set name}]
+    lappend missing [format "%s %s at %.1f %.1f um, nets %s" $cell $master_name [microns $x] [microns $y] $loads]
+  }
+  if {[llength $missing]} {
+    error "ECO: no free spare in reach for [llength $missing] patch cells:\n[join $missing \n]"
+  }
 
   dict for {register flop} $registers {
     release_spare $flop
@@ -412,28 +412,13 @@ proc apply_patch {plan tag spare_patterns flop_patterns max_distance} {
     }
   }
 
-  # cells onto their spares, or new cells at their places
-  set index 0
+  # cells onto their spares
   dict for {cell entry} [dict get $plan cells] {
     lassign $entry master_name connections
     lassign [dict get $assignment $cell] inst distance
-    if {$inst ne ""} {
-      release_spare $inst
-      lappend used $inst
-      lappend report [format "%-8s %-22s on %-26s %6.1f um from its place" $cell $master_name [$inst getName] [microns $distance]]
-    } else {
-      lassign [dict get $place $cell] x y
-      set master [[ord::get_db] findMaster $master_name]
-      if {$master eq "NULL"} {
-        error "ECO: no master $master_name"
-      }
-      set inst [odb::dbInst_create [block] $master eco_${tag}_cell_$index]
-      incr index
-      $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-      $inst setPlacementStatus PLACED
-      lappend added $inst
-      lappend report [format "%-8s %-22s new  %-26s at %.1f %.1f um" $cell $master_name [$inst getName] [microns $x] [microns $y]]
-    }
+    release_spare $inst
+    lappend used $inst
+    lappend report [format "%-8s %-22s on %-26s %6.1f um from its place" $cell $master_name [$inst getName] [microns $distance]]
     foreach {pin name} $connections {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} {
@@ -442,7 +427,7 @@ proc apply_patch {plan tag spare_patterns flop_patterns max_distance} {
       connect_pin $iterm [dict get $nets [resolve_alias $name $aliases]] touched
     }
   }
-  return [dict create added $added used $used touched [dict keys $touched] report $report moved_loads $moved_loads \
+  return [dict create used $used touched [dict keys $touched] report $report moved_loads $moved_loads \
     registers $registers]
 }
 
@@ -499,12 +484,14 @@ proc net_driver_centre {net} {
   return ""
 }
 
-# Logic that drives nothing any more: cells whose outputs have no load, over
-# and over, but no flop, macro, clock gate, physical cell, spare or
-# dont_touch cell. Returns the names removed; their nets go with them.
-proc sweep_dead_logic {touched_var} {
+# Logic that drives nothing any more (outputs without a load, over and over;
+# no flop, macro, clock gate, physical cell, spare or dont_touch cell) stays
+# where it is as a reclaimed spare. Its outputs are cut free and its inputs
+# go to the nearest spare tie net with room, so that no cell of the start
+# database is removed or moved. Returns the names reclaimed.
+proc reclaim_dead_logic {touched_var} {
   upvar $touched_var touched
-  set removed {}
+  set reclaimed {}
   set again 1
   while {$again} {
     set again 0
@@ -512,13 +499,13 @@ proc sweep_dead_logic {touched_var} {
       set master [$inst getMaster]
       if {[cell_kind $master] ni {logic buffer}} continue
       if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
-      set outputs 0
+      set outputs {}
       set loaded 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
-        incr outputs
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        lappend outputs $iterm
         if {[llength [$net getBTerms]]} {
           set loaded 1
         }
@@ -528,17 +515,14 @@ proc sweep_dead_logic {touched_var} {
           }
         }
       }
-      if {!$outputs || $loaded} continue
-      set nets {}
-      foreach iterm [$inst getITerms] {
+      if {![llength $outputs] || $loaded} continue
+      set inputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set iterm
+      }]
+      foreach iterm [concat $outputs $inputs] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-          lappend nets $net
-        }
-      }
-      lappend removed [$inst getName]
-      odb::dbInst_destroy $inst
-      foreach net $nets {
+        $iterm disconnect
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
           dict unset touched [$net getName]
           odb::dbNet_destroy $net
@@ -546,10 +530,41 @@ proc sweep_dead_logic {touched_var} {
           dict set touched [$net getName] 1
         }
       }
+      set tie [spare_tie_net $inst [llength $inputs]]
+      $tie setDoNotTouch 0
+      foreach iterm $inputs {
+        $iterm connect $tie
+      }
+      $tie setDoNotTouch 1
+      dict set touched [$tie getName] 1
+      lappend reclaimed [format "%-24s %-22s inputs on %s" [$inst getName] [$master getName] [$tie getName]]
       set again 1
     }
   }
-  return $removed
+  return $reclaimed
+}
+
+# The nearest tie net of the spare clusters that can take this many more
+# inputs; a tie cell drives at most 16
+proc spare_tie_net {inst inputs} {
+  lassign [inst_centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach tie [[block] getInsts] {
+    if {![string match spare_*_tie* [$tie getName]]} continue
+    set net [[signal_iterm $tie output] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 + $inputs > 16} continue
+    lassign [inst_centre $tie] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no spare tie net with room for [$inst getName]"
+  }
+  return $best
 }
 
 # Wires of the nets whose pins changed; the router lays them again
@@ -608,7 +623,7 @@ proc placement_changes {before after} {
 # The round's figures, then setup and hold on extracted wires at this
 # session's corner. Extraction drops the router's patches, so the database
 # is written before this.
-proc write_eco_summary {path result added removed moved resized rerouted violations antennas} {
+proc write_eco_summary {path result added removed moved resized reclaimed rerouted violations antennas} {
   set counted [lmap name $added {
     if {[cell_kind [[[block] findInst $name] getMaster]] in {tap fill}} continue
     set name
@@ -629,6 +644,7 @@ proc write_eco_summary {path result added removed moved resized rerouted violati
     [format "cells added         %8d" [llength $counted]] \
     [format "spares used         %8d" [llength [dict get $result used]]] \
     [format "cells removed       %8d" [llength $removed]] \
+    [format "cells reclaimed     %8d" [llength $reclaimed]] \
     [format "cells moved         %8d" [llength $moved]] \
     [format "cells resized       %8d" [llength $resized]] \
     [format "loads moved         %8d" [dict get $result moved_loads]] \

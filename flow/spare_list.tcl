@@ -20,6 +20,29 @@ proc spare_is_unused {inst} {
   return 1
 }
 
+# A gate that an ECO replaced stays in place as a spare: its outputs drive
+# nothing and its inputs are on a cluster's tie net
+proc is_reclaimed_spare {inst} {
+  if {[cell_kind [$inst getMaster]] ni {logic buffer}} {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || ![string match spare_*_low* [$net getName]]} {
+      return 0
+    } else {
+      incr inputs
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
 # The spare-cell list of a layout: every spare with its master, place and
 # state, and the free gates and flops of each region
 proc spare_cell_list {} {
@@ -28,7 +51,15 @@ proc spare_cell_list {} {
   set used {}
   foreach inst [lsort -command compare_inst_names [[block] getInsts]] {
     set name [$inst getName]
-    if {![string match spare_* $name]} continue
+    if {![string match spare_* $name]} {
+      if {[is_reclaimed_spare $inst]} {
+        lassign [$inst getLocation] x y
+        lappend lines [format "%-24s %-22s %8.3f %8.3f %-3s %s" $name [[$inst getMaster] getName] [microns $x] [microns $y] \
+          [$inst getOrient] reclaimed]
+        dict incr free "reclaimed gates"
+      }
+      continue
+    }
     set master [[$inst getMaster] getName]
     lassign [$inst getLocation] x y
     set state [expr {[spare_is_unused $inst] ? "free" : "used"}]

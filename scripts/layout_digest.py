@@ -80,7 +80,7 @@ def main(argv):
         measured = digests(def_path, gds_path)
         if command == "write":
             Path(record).write_text(
-                "# Digests of revision A's signed-off layout (scripts/layout_digest.py write);\n"
+                f"# Digests of the signed-off layout {def_path} and its GDS (scripts/layout_digest.py write);\n"
                 "# the GDS digest leaves out the merge's dates.\n"
                 f"def {measured['def']}\ngds {measured['gds']}\n")
             print(f"layout digest: written to {record}")

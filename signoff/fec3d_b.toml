@@ -115,13 +115,20 @@ from = ["u_apb_regs.u_config_handshake.held_value"]
 to = ["u_apb_regs.u_config_handshake.core_value"]
 reason = "the pass limit is held while its request toggle crosses and is taken when the synchronised request arrives"
 
-# The round changes cells and their wires only: pins, their order along each
-# edge, the outline and the clock tree stay as the start database has them.
-# Macros are held by make's eco-macros target, which [frozen] has no item for.
+# The round is a metal-only change: every cell of the start database, fill
+# included, keeps its place, and so do the pins, their order along each
+# edge, the outline and the clock tree. Macros are held by make's eco-macros
+# target, which [frozen] has no item for.
+#
+# Layers the round has no need to change, which keep the start's shapes:
+#   M8, M9  the power mesh; signals route on M1 to M7 only
+#   V7      the grid's vias from the M7 straps up to M8; no signal reaches M8
+#   V8      the grid's vias between M8 and M9
 [frozen]
 start = "$start/final/fec3d.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO b reconnects spare gates and spare flops beside the APB registers; the flops were on pclk leaves and in chain 31 already"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "ECO b reconnects spare gates and eight spare flops of the apb clusters beside the APB registers; the flops were on pclk leaves and in chain 31 already, and the gates whose outputs the patch replaces keep their places as reclaimed spares. It adds, moves and removes no cell and leaves the fill in place, so it changes wires and vias on M1 to M7 only"
 
 # An ECO adds at most 150 cells and moves or resizes at most 1% of the
 # instances. The basis is the start database's instances without taps and
