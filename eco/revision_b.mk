@@ -351,3 +351,17 @@ revision-b-record: $(ECO_B_BUILD)/final/$(DESIGN).gds
 
 revision-b-check: $(ECO_B_BUILD)/final/$(DESIGN).gds
 	python3 scripts/layout_digest.py check $(REVISION_B_DIGESTS) $(ECO_B_BUILD)/final/$(DESIGN).def $<
+
+# Mask list of each round against revision A: every GDS layer, whether its
+# shapes changed and how many, as written by scripts/mask_list.py into runs/
+# (generated). A report for the chip team; sign-off's base_layers item is the
+# check.
+PYTHON_EXE ?= python3
+MASK_LAYER_NAMES := $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt
+mask_list = $(PIN) $(PYTHON_EXE) scripts/mask_list.py $(BUILD)/final/$(DESIGN).gds $(1)/final/$(DESIGN).gds $(2) \
+  --names $(MASK_LAYER_NAMES) --top $(DESIGN)
+
+.PHONY: mask-list
+mask-list: $(ECO_A_BUILD)/final/$(DESIGN).gds $(ECO_B_BUILD)/final/$(DESIGN).gds
+	$(call mask_list,$(ECO_A_BUILD),$(RUNS_DIR)/masks-eco-a.txt)
+	$(call mask_list,$(ECO_B_BUILD),$(RUNS_DIR)/masks-revision-b.txt)
