@@ -257,6 +257,30 @@ clock-gate-condition: views
 	  done; \
 	done
 
+# Setup at SS and hold at FF of a final layout with the wire delays alone
+# spread by WIRE_SPREAD percent over the SDC's net derate, one session a
+# mode and corner. A measurement only, the constraints stay as they are.
+# SPREAD_BUILD names the layout (e.g. build/fec3d_revb), whose final SPEF
+# must be extracted from its final database. runs/timing-03-wire-spread.rst
+# records a run.
+.PHONY: wire-spread
+SPREAD_BUILD ?= $(BUILD)
+SPREAD_DIR ?= $(SPREAD_BUILD)_spread
+SPREAD_SESSIONS ?= func_SS func_FF shift_SS shift_FF
+WIRE_SPREAD ?= 10
+wire-spread:
+	@db=$(SPREAD_BUILD)/final/$(DESIGN).odb; spef=$(SPREAD_BUILD)/final/$(DESIGN).spef; \
+	test -f $$db && test -f $$spef || { echo "wire-spread: no $$db or $$spef"; exit 1; }; \
+	test $$spef -nt $$db || { echo "wire-spread: $$spef is older than $$db, extract it again"; exit 1; }; \
+	mkdir -p $(SPREAD_DIR); \
+	for session in $(SPREAD_SESSIONS); do \
+	  echo "wire-spread: $$session, log in $(SPREAD_DIR)/$$session.log"; \
+	  FLOW_BUILD=$(SPREAD_DIR) SPREAD_DIR=$(SPREAD_DIR) WIRE_SPREAD=$(WIRE_SPREAD) MODE=$${session%_*} CORNER=$${session#*_} \
+	    CHECK_DB=$$db CHECK_SPEF=$$spef $(call run_layout,flow/wire_spread.tcl,$(SPREAD_DIR)/$$session.log) \
+	    || { tail -5 $(SPREAD_DIR)/$$session.log; exit 1; }; \
+	done; \
+	for session in $(SPREAD_SESSIONS); do sed -n '/^group/,$$p' $(SPREAD_DIR)/$$session.summary.txt | sed "s/^/$$session /"; done
+
 # Gates of every landing: constraints, slack, macros, supplies, routes and
 # router markers. Slack misses pass only where signoff/pending lists them.
 flow-gates: check-reports
