@@ -246,12 +246,22 @@ the build.
        the bit on inverted (QN), so a chain of odd length inverts
    * - spare cells
      - ``fec3d_spares.txt``
-     - every spare cell with its master, place, orientation and state (free
-       or used by an ECO), and the free gates and flops of each region
+     - every spare cell with its master, place, orientation and state (free,
+       used by an ECO, or reclaimed from the logic that an ECO replaced), and
+       the free gates and flops of each region
 
 The three SRAM types have typical views only, so every timing arc of the
 Liberty views that ends at or starts from a macro pin is an estimate. The
 Liberty views keep the block's 5% on-chip variation.
+
+The kit has one set of wire resistance and capacitance, so the SS and FF
+SPEF files hold the same parasitics (259.1 pF of wire capacitance on
+revision A) and the slow and fast Liberty views differ in their cells
+alone. A wire spread is not in any view. Measured apart, with the block's
+net delays derated by a further 10% late at SS and early at FF, revision
+A's worst hold slack at FF drops from +10.0 to +3.9 ps and revision B's from
++10.7 to +6.9 ps (``runs/timing-03-wire-spread.rst``). The chip team may
+want to add its own wire margin at the block's ports.
 
 Scan
 ====
@@ -287,13 +297,17 @@ flops on ``pclk``) sit around the APB registers and the ``irq`` gate, three
 clock gates, and eight (224 gates, 16 flops on ``clk``) over the cube and
 decode fields. The view ``fec3d_spares.txt`` lists every spare with its
 master, place and state (free or used) in the layout it comes from; the
-specification, section Spare cells, gives the mix of each cluster.
+specification, section Spare cells, gives the mix of each cluster. A gate
+that an ECO disconnected stays in place with its inputs tied low and is
+listed with the state reclaimed.
 
 Revisions
 =========
 
 Both revisions ship in the same outline, with the same pins, macros and
-clock trees, so one LEF placement serves either.
+clock trees, so one LEF placement serves either. Each ECO is a metal-only
+change: every cell of the database it starts from keeps its place, fill
+included, and only wires and vias change.
 
 .. list-table::
    :header-rows: 1
@@ -302,31 +316,111 @@ clock trees, so one LEF placement serves either.
      - what changes
      - ``ID`` revision field
    * - A
-     - the base, signed off (whole sign-off run 4)
+     - the base
      - 0x0A
    * - A+a (ECO a, idle stop)
      - a converged cube stops at its barrier, and the lane and queue clock
        gates stay closed until the next window; output, sideband, interrupt
-       and registers are those of revision A
-     - 0x0A
+       and registers other than ``ID`` are those of revision A
+     - 0x1A
    * - B (ECO b on A+a)
      - adds ``UNCONVERGED``, an 8-bit count of cubes that left with
-       ``RECENT`` set, which holds ``irq`` low while it is not zero; ``ID``
-       reads the new revision
+       ``RECENT`` set, which holds ``irq`` low while it is not zero
      - 0x0B
 
 The ECOs are applied in that order: ECO a on revision A's routed database,
-then ECO b on A+a. Each reconnects spare cells only (13 gates for ECO a; 66
-gates and 8 flops for ECO b) and moves or resizes no cell, so the layout
-outside the patched nets is revision A's.
+then ECO b on A+a. Each reconnects spare cells only, 18 gates for ECO a and
+69 gates and 8 flops for ECO b. A gate whose output a patch replaces stays
+in place with its output cut free and its inputs on a spare tie net, and
+``fec3d_spares.txt`` lists it as reclaimed (two after ECO a, three after
+ECO b). No cell is added, removed, moved or resized, so the layout outside
+the patched nets is revision A's.
 
 If only ECO a is approved, A+a ships: it is a complete layout with its own
-sign-off configuration (``signoff/fec3d_eco_a.toml``) and reads 0x0A in
-``ID``, since the revision field changes with ECO b. If only ECO b is
-approved, revision A ships until a round of ECO b alone (its patch on
+sign-off configuration (``signoff/fec3d_eco_a.toml``) and reads 0x1A in
+``ID``, so software and the tester can tell it from revision A. If only ECO
+b is approved, revision A ships until a round of ECO b alone (its patch on
 revision A's RTL, run on revision A's database) is built and signed off; the
 round's machinery allows it, but that combination has not been built.
 
 The count's eight flops sit on spare flops of chain 31, so no scan chain
 changes length or order between the revisions; ``fec3d_scan_chains.txt`` of
 each revision's views gives the chains as built.
+
+Masks
+-----
+
+Neither ECO changes a base layer, so A+a and revision B are made on
+revision A's base wafers. The mask list (``make mask-list``, written into
+``runs/masks-eco-a.txt`` and ``runs/masks-revision-b.txt`` by
+``scripts/mask_list.py``) compares revision A's GDS with each round's, layer
+by layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layers
+     - A+a
+     - revision B
+   * - well, fin, gate, gate cut, active, N and P select, LIG, LISD, V0,
+       SDT, LVT, SLVT, cell boundary
+     - shared with revision A
+     - shared with revision A
+   * - M1
+     - shared with revision A (the shapes are cut differently at the via
+       landings; the merged drawing is the same)
+     - shared with revision A (the same)
+   * - V1 to V6, M2 to M7
+     - made anew (12 masks)
+     - made anew (12 masks, which also differ from A+a's)
+   * - V7, M8, V8, M9
+     - shared with revision A
+     - shared with revision A
+
+The shape counts of each layer are in the two files. Sign-off's frozen
+check (``base_layers``, and ``layers`` for V7 to M9) is the check that the
+rounds keep those layers; the mask list is a report for mask ordering.
+
+Rebuilding a signed-off layout
+------------------------------
+
+The GDS, netlist and SPEF of each revision are build results. Each make
+target below rebuilds a revision's routed database, DEF, netlist and GDS
+from the repository, and the digest record holds the SHA-256 of the DEF and
+of the GDS (with the merge's dates set to zero) as signed off. The check
+target compares a rebuild with the record, and ``make signoff`` runs all
+three checks. The table gives the first 16 hex digits of each digest. A
+rebuild from a clean clone repeated all six (``runs/whole-17-18-metal-only.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - rebuild
+     - results
+     - digest record and check
+     - signed off by
+   * - A
+     - ``make gds``
+     - ``build/fec3d/final``
+     - ``signoff/revision_a.digests``, ``make revision-a-check``; DEF
+       b12b8e74ac8014a0..., GDS d58aff78135ae9fb...
+     - whole run 4, and with the release bars in whole runs 6 and 14
+   * - A+a
+     - ``make eco-a``
+     - ``build/fec3d_eco_a/final``
+     - ``signoff/eco_a.digests``, ``make eco-a-check``; DEF
+       1dc6fa4c04bd1c7f..., GDS 2d921086cd2e359f...
+     - whole run 17
+   * - B
+     - ``make eco-b``
+     - ``build/fec3d_revb/final``
+     - ``signoff/revision_b.digests``, ``make revision-b-check``; DEF
+       6dd6db63d952885a..., GDS 2d30fbe07b0f582d...
+     - whole run 18
+
+``make eco-a`` and ``make eco-b`` build each round on the one before it, and
+``make eco-a`` first checks revision A against its record. The netlist of
+each revision is ``fec3d.v`` in the same folder, and ``make views``,
+``eco-views-a`` and ``eco-views-b`` write the SPEF of each corner with the
+other views.

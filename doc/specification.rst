@@ -1433,7 +1433,10 @@ are ``SDFHx1`` with D tied low. They are left free for the clock tree builder,
 which hangs them on a leaf of their domain's tree like any other register, and
 the scan stitching puts them in a chain of that domain, so they shift with
 the rest and their QN reaches nothing in functional mode. An ECO reconnects
-a spare's pins and keeps its name, ``spare_REGION_N_KINDk``.
+a spare's pins and keeps its name, ``spare_REGION_N_KINDk``. A gate whose
+output an ECO replaces is not removed: its output is left open and its
+inputs go to the nearest spare tie net with room, so it becomes a spare of
+its own type (reclaimed) and the base layers stay as they were.
 
 The clusters sit where the plan's ECOs work:
 
@@ -1865,6 +1868,17 @@ The overrun rates at 2e-3 and 2.5e-3 are estimates from the fullest
 first-pass bank (`Overrun rate`_), since no overrun came at those BERs in
 10,000 cubes. The cycle figures of the timing model rest on the RTL's cycle
 behaviour and not on SRAM timing.
+
+The kit gives one set of wire resistance and capacitance, so sign-off's slow
+corner (max RC) and fast corner (min RC) carry the same parasitics. Its
+corners check reads 259.1 pF of wire capacitance at SS and at FF on revision
+A. Every slack at SS and FF therefore varies the cells and not the wires. A
+spread of the wires' delay is measured apart from sign-off, with the net
+delays alone derated late at SS and early at FF (``make wire-spread``). The
+kit states no spread, so 10% is assumed; at that value revision A's worst
+setup slack at SS goes from +32.9 to +30.0 ps and its worst hold slack at FF
+from +10.0 to +3.9 ps, most of it from the clock tree's wires. At 20% eight
+input port registers on ``clk`` miss hold by up to 2.3 ps.
 
 Revision B
 ==========

@@ -130,8 +130,21 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - as run 8
      - `whole runs 14 to 16 <whole-14-16-release-1-1.rst>`_
+   * - 11
+     - 60de65a (metal-only ECO rounds, A+a reads 0x1A in ``ID``), revision A unchanged
+     - 16
+     - GDS of A+a and revision B with no cell added, removed, moved or resized, whole sign-off runs 17 (A+a, record) and 18 (B, record): SIGNOFF PASS
+     - +33.0 (sign-off, both)
+     - 0
+     - +9.9 (A+a), +10.7 (B) at FF (sign-off)
+     - 0
+     - 0
+     - as run 8
+     - `ECO rounds 2 <eco-02-metal-only.rst>`_, `whole runs 17 and 18 <whole-17-18-metal-only.rst>`_
 
 Measurements that changed no layout have records of their own:
 `clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
 readings on its copy of the sequential Liberty against a copy that keeps the
 clock gate's condition, on the layout of release 1.0).
+`Wire spread <timing-03-wire-spread.rst>`_ times revisions A and B with
+their wire delays spread by 10% and 20% over the signed-off derate.

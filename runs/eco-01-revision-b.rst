@@ -1,6 +1,10 @@
 ECO rounds 1: revision B on revision A's routed database
 ========================================================
 
+This record describes the rounds of releases 1.0 and 1.1, which removed one
+gate per round and placed the fill again. The metal-only rounds that
+replaced them are in ``eco-02-metal-only.rst``.
+
 Revision B is built in two rounds on the routed database of revision A as
 signed off (run 6, whole sign-off run 4): ECO a, the idle stop, gives A+a,
 and ECO b, the unconverged count with the ``irq`` mask and the revision
