@@ -154,6 +154,17 @@ found 26 changed layers, the base layers among them, where the removed
 gate and the fill placed again had been. A comparison of revision A with
 itself reads 0 of 43 layers changed.
 
+The stop on a patch cell without a spare was seen to work. A copy of ECO
+a's script with every reach set to 1 um, run on revision A's database with
+the same patch plans, ended before any change with::
+
+    ECO: no free spare in reach for 18 patch cells:
+    _16_ XOR2x1_ASAP7_75t_L at 293.9 216.0 um, nets cut_21 cut_22 patch_out_2
+    _17_ NAND2x1_ASAP7_75t_L at 282.0 163.4 um, nets cut_3 cut_5 _01_
+
+and 16 more lines of the same kind. The tie net's limit of 16 inputs was
+not reached in either round, so its error has not been seen.
+
 What was not run
 ----------------
 
