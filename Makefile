@@ -63,7 +63,7 @@ FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC)
 PDN_INPUTS := $(FLOW_LIBRARY) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FUNC)
 REPORT_INPUTS := $(FLOW_LIBRARY) flow/report.tcl $(SDC_FUNC)
-PICTURE_INPUTS := flow/picture.tcl tools/finish.mk
+PICTURE_INPUTS := flow/picture.tcl tools/finish.mk scripts/png_without_date.py
 CLOCK_INPUTS := $(FLOW_LIBRARY) flow/clock.tcl $(SDC_FUNC)
 ROUTE_INPUTS := $(FLOW_LIBRARY) flow/route.tcl $(SDC_FUNC)
 DETAIL_INPUTS := $(FLOW_LIBRARY) flow/detail.tcl $(SDC_FUNC)
@@ -138,7 +138,7 @@ $(BUILD)/report.stamp: $(BUILD)/place.stamp FORCE
 	$(call stage,report,$(REPORT_INPUTS) $<,$(BUILD)/report/timing.txt,$(call run_layout,flow/report.tcl,$(BUILD)/report/report.log))
 
 $(BUILD)/picture.stamp: $(BUILD)/place.stamp FORCE
-	$(call stage,picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_placed.png,PICTURE_FILE=$(BUILD)/picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/picture/picture.log) && $(call scale_picture,$(BUILD)/picture/full.png,$(RUNS_DIR)/$(DESIGN)_placed.png,$(BUILD)/picture/picture.log))
+	$(call stage,picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_placed.png,PICTURE_FILE=$(BUILD)/picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/picture/picture.log) && $(call scale_picture,$(BUILD)/picture/full.png,$(RUNS_DIR)/$(DESIGN)_placed.png,$(BUILD)/picture/picture.log) && python3 scripts/png_without_date.py $(RUNS_DIR)/$(DESIGN)_placed.png >> $(BUILD)/picture/picture.log)
 
 $(BUILD)/clock.stamp: $(BUILD)/place.stamp FORCE
 	$(call stage,clock,$(CLOCK_INPUTS) $<,$(BUILD)/clock/clock.odb,$(call run_layout,flow/clock.tcl,$(BUILD)/clock/clock.log))
@@ -171,7 +171,7 @@ $(BUILD)/gds.stamp: $(BUILD)/final.stamp FORCE
 	$(call stage,gds,$(GDS_INPUTS) $<,$(BUILD)/final/$(DESIGN).gds,$(call run_gds,$(BUILD)/final,$(BUILD)/gds/gds.log))
 
 $(BUILD)/routed-picture.stamp: $(BUILD)/final.stamp FORCE
-	$(call stage,routed-picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_routed.png,PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_ROUTES=1 PICTURE_FILE=$(BUILD)/routed-picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/routed-picture/picture.log) && $(call scale_picture,$(BUILD)/routed-picture/full.png,$(RUNS_DIR)/$(DESIGN)_routed.png,$(BUILD)/routed-picture/picture.log))
+	$(call stage,routed-picture,$(PICTURE_INPUTS) $<,$(RUNS_DIR)/$(DESIGN)_routed.png,PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_ROUTES=1 PICTURE_FILE=$(BUILD)/routed-picture/full.png $(call run_picture,flow/picture.tcl,$(BUILD)/routed-picture/picture.log) && $(call scale_picture,$(BUILD)/routed-picture/full.png,$(RUNS_DIR)/$(DESIGN)_routed.png,$(BUILD)/routed-picture/picture.log) && python3 scripts/png_without_date.py $(RUNS_DIR)/$(DESIGN)_routed.png >> $(BUILD)/routed-picture/picture.log)
 
 # Hand-off views: the abstract, each corner's parasitics and timing model,
 # each mode's constraints, and copies of the netlist and GDS. Every timing
