@@ -1456,8 +1456,10 @@ The clusters sit where the plan's ECOs work:
 That is 476 gates, 40 flops and 74 tie cells, 590 cells in all (0.5% of the
 routed cells). ECO b as patched needs 8 flops and about 63 gates on
 ``pclk``, and ECO a a few gates on ``clk``, so each fits twice over in its
-region. The integration notes list each cluster's place in the signed-off
-layout.
+region. As built, ECO a takes 17 gates of the seq and field clusters and one
+of an apb cluster, and ECO b 69 gates and 8 flops of the apb clusters
+(whole runs 17 and 18). The integration notes list each cluster's place in
+the signed-off layout.
 
 RTL freeze
 ----------
