@@ -390,7 +390,8 @@ from the repository, and the digest record holds the SHA-256 of the DEF and
 of the GDS (with the merge's dates set to zero) as signed off. The check
 target compares a rebuild with the record, and ``make signoff`` runs all
 three checks. The table gives the first 16 hex digits of each digest. A
-rebuild from a clean clone repeated all six (``runs/whole-17-18-metal-only.rst``).
+rebuild from a clean clone repeated all six (``runs/whole-17-18-metal-only.rst``),
+and so did the release build of release 1.2 (``runs/whole-19-21-release-1-2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -405,19 +406,19 @@ rebuild from a clean clone repeated all six (``runs/whole-17-18-metal-only.rst``
      - ``build/fec3d/final``
      - ``signoff/revision_a.digests``, ``make revision-a-check``; DEF
        b12b8e74ac8014a0..., GDS d58aff78135ae9fb...
-     - whole run 4, and with the release bars in whole runs 6 and 14
+     - whole run 4, and with the release bars in whole runs 6, 14 and 19
    * - A+a
      - ``make eco-a``
      - ``build/fec3d_eco_a/final``
      - ``signoff/eco_a.digests``, ``make eco-a-check``; DEF
        1dc6fa4c04bd1c7f..., GDS 2d921086cd2e359f...
-     - whole run 17
+     - whole run 17, and with the release bars in whole run 20
    * - B
      - ``make eco-b``
      - ``build/fec3d_revb/final``
      - ``signoff/revision_b.digests``, ``make revision-b-check``; DEF
        6dd6db63d952885a..., GDS 2d30fbe07b0f582d...
-     - whole run 18
+     - whole run 18, and with the release bars in whole run 21
 
 ``make eco-a`` and ``make eco-b`` build each round on the one before it, and
 ``make eco-a`` first checks revision A against its record. The netlist of

@@ -141,6 +141,17 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - as run 8
      - `ECO rounds 2 <eco-02-metal-only.rst>`_, `whole runs 17 and 18 <whole-17-18-metal-only.rst>`_
+   * - 12
+     - c7a6003 (release 1.2: revision A, A+a and revision B from one clean clone), no layout change
+     - 16
+     - GDS of all three revisions rebuilt to their digests, whole sign-off runs 19 (A), 20 (A+a) and 21 (B), each with the release bars: SIGNOFF PASS
+     - +33.0 (sign-off, all three)
+     - 0
+     - +9.9 (A, A+a), +10.7 (B) at FF (sign-off)
+     - 0
+     - 0
+     - as run 8
+     - `whole runs 19 to 21 <whole-19-21-release-1-2.rst>`_
 
 Measurements that changed no layout have records of their own:
 `clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
