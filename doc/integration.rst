@@ -105,10 +105,15 @@ block at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation.
      - north
      - ``pclk``
      - 4.5 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``test_mode``
      - south
      - ``clk`` and ``pclk``
-     - shift mode only, 10 ns
+     - static in each mode, high while shifting and low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``clk`` and ``pclk``
+     - 2 ns in shift mode (10 ns), 142 ps in functional mode, where they are
+       held still
 
 The input port has no backpressure. The demapper must deliver each cube's
 2,048 words on consecutive cycles, or the partial cube is dropped as a

@@ -162,13 +162,17 @@ the rest of the period, less 21 ps of setup uncertainty.
      - in
      - clk, pclk
      - south
-     - shift mode at 10 ns, bits 0 to 30 on ``clk`` and bit 31 on ``pclk``
+     - shift mode at 10 ns, bits 0 to 30 on ``clk`` and bit 31 on ``pclk``.
+       Budget outside the block 2 ns in shift mode and 142 ps in
+       functional mode, where it is held still
    * - ``scan_out``
      - 32
      - out
      - clk, pclk
      - south
-     - shift mode at 10 ns, bits 0 to 30 on ``clk`` and bit 31 on ``pclk``
+     - shift mode at 10 ns, bits 0 to 30 on ``clk`` and bit 31 on ``pclk``.
+       Budget outside the block 2 ns in shift mode and 142 ps in
+       functional mode, where it is held still
 
 Input port
 ==========
@@ -226,7 +230,7 @@ table gives the outcome of each irregular input.
    * - ``in_start`` with ``in_valid`` low
      - Ignored.
 
-Framing errors can come every other cycle. Each of them counts, and
+Framing errors can come in every cycle, and each of them counts.
 ``FRAMING_ERROR`` sets once for all that arrive within a few ``pclk``
 cycles.
 
@@ -281,10 +285,12 @@ The slave follows APB4. A transfer has a setup phase (``psel`` high,
 completes with ``pready`` high. ``pready`` is 1 at all times except while the
 APB domain is in reset, when it is 0 and no transfer completes. A write takes
 effect on the ``pclk`` edge that completes the access phase. A read returns
-the register as it stood at the end of the setup phase. ``paddr[1:0]`` and
+the register as it stood at the end of the setup phase. A transfer that
+waits through an APB reset completes after it, and a read then returns the
+register's value after the reset. ``paddr[1:0]`` and
 ``pprot`` are ignored. The fields of ``CTRL``, ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` lie in byte 0, so a write to them with ``pstrb[0]`` low changes
-nothing. A write to a read-only register is ignored with ``pslverr`` low. An
+nothing and starts no ``CTRL`` transfer. A write to a read-only register is ignored with ``pslverr`` low. An
 access to an unmapped address (0x030 and above) gives ``pslverr`` high and
 ``prdata`` 0, and has no effect. ``prdata`` and ``pslverr`` are valid in the
 access phase only.
@@ -392,7 +398,8 @@ Registers
      - RO
      - 0
      - [3:0] passes, [4] overrun, [5] converged, [6] ``RECENT`` (a correction
-       in the last three completed passes), [31:16] corrections of the
+       in the last three completed passes, all of them when fewer than three
+       completed), [31:16] corrections of the
        completed passes, saturating
    * - 0x024
      - ``UNCONVERGED``
@@ -417,6 +424,9 @@ Registers
 
 A window-cycle field reads 2,047 when the cube never reached that point, for
 example the first pass's barrier of a cube that was cut in its first pass.
+With ``PASS_LIMIT`` = 0 both [10:0] fields give the cycle at which the load
+and copy ended. ``CTRL`` reads back the value written. Bits outside the
+listed fields read 0 and ignore writes.
 ``LAST_END`` gives the convergence cycle rather than the end of the passes
 that follow it, so that both revisions read the same.
 
@@ -425,8 +435,8 @@ is also 1 while either reset lasts and after it, until the core holds the
 value of ``CTRL`` again. After a core reset that is the value written before,
 and after an APB reset it is the reset value. ``CORE_READY`` is 0 while
 either domain is in reset, because its synchroniser is cleared by both, and
-reads 1 again two ``pclk`` cycles after the later of the two resets has left
-the APB side.
+reads 1 from the 6th ``pclk`` edge after the later reset input rises. That
+holds for a reset of ``rst_n`` alone, of ``presetn`` alone and of both.
 
 Counts and events
 -----------------
@@ -501,8 +511,8 @@ are correct.
        registers clear, and no ``IRQ_STATUS`` bit sets.
    * - APB reset (``presetn``) during a ``CTRL`` transfer
      - The transfer is dropped. The core goes to the reset ``PASS_LIMIT`` on
-       the 4th ``clk`` edge after ``presetn`` falls, and windows that start
-       from then on use it. A window already running keeps its value. The
+       the 4th ``clk`` edge after ``presetn`` falls, and windows whose cycle 0
+       starts after that edge use it. A window already running keeps its value. The
        reset value is sent again after the reset, with ``CTRL_BUSY`` 1 until
        it has arrived.
    * - APB reset while a count change or a result is crossing

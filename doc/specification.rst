@@ -1147,6 +1147,7 @@ The window's result is given with its last cycle.
      - 1 when the cube converged
    * - recent
      - 1 when any of the last three completed passes made a correction
+       (all of them when fewer than three completed)
    * - corrections
      - the corrections of the completed passes (the flips applied),
        saturating at 65,535
