@@ -695,11 +695,16 @@ count is binomial with a mean of 116 and a standard deviation of 10.1.
 
 The depth for less than one overflow in a million cubes (the largest of four
 banks above the depth) is 170 entries by a binomial fit and 167 by a normal
-fit to the simulated counts. The queues hold 176 entries, which gives one
-overflow in about 3 x 10^7 cubes. An overflow costs stall cycles, not an
-overrun, because the pass is then committed early (`Early commit`_). The four
-queues hold 176 entries of 16 bits (8-bit word address and 8-bit bit index),
-about 11,000 flops.
+fit to the simulated counts. The four queues have 176 entries of 16 bits
+(8-bit word address and 8-bit bit index), about 11,000 flops. A queue's space
+flag is registered, so a queue takes no more flips once it stores 175, and a
+176th enters only when a second grant was already on its way. A queue is
+full when it stores 175 flips. A queue that fills with the uncommitted flips
+of a pass therefore reads a peak of 175 or 176 in ``LAST_END[23:16]``, and a
+queue that also holds a committed flip in its output register reads one
+more. A bank reaches 175 first-pass flips in about one cube in 10^7 at
+2e-3. A full queue costs stall cycles, not an overrun, because the pass is
+then committed early (`Early commit`_).
 
 Committed flips are applied one per bank every two cycles (a read and a write
 of the single-port bank). The first pass's 116 flips per bank take about 230
@@ -1050,7 +1055,10 @@ the queue's occupancy, with the flip in its output register. A cut drops the
 uncommitted flips, stops the update network's writes and ends the passes of
 the window. A pass that reaches its barrier uncut is committed, and the rule
 guarantees that its flips are applied by the end of the window. With empty
-queues the rule cuts a pass that is still running in window cycle 2,033.
+queues the rule cuts a pass that is still running in window cycle 2,033. A
+pass held by a queue full of its uncommitted flips, with nothing committed
+left, is cut in window cycle 1,683 when the queue stores 175 flips and in
+window cycle 1,681 when it stores 176.
 
 The cut acts in two steps. In the cycle of the cut the read steps stop and
 the pass's state is cleared. In the next cycle every lane buffer, held
@@ -1086,36 +1094,58 @@ still be applied while the pass did not count.
 Early commit
 ------------
 
-A flip queue that is full of uncommitted flips would stall the lanes, and the
-barrier would wait for the lanes, so nothing would move until the cut. When a
-flip queue is full and holds uncommitted flips, the running pass is therefore
-committed at once if
+A flip queue that is full of uncommitted flips stalls the lanes, and the
+barrier waits for the lanes, so nothing would move until the cut. In every
+cycle in which a flip queue is full and holds uncommitted flips, the running
+pass is therefore committed at once if
 
     left >= 2 (max_b (Q_b + U_b) + R) + S + D,
 
-where R counts the flips that the pass may still queue and S the read steps
-not yet issued. R is the number of lines whose corrections have not yet been
-counted (the lines of the steps not yet read and of the seven or so steps in the
-read and decode pipeline) plus the corrections already counted but not yet
-in a queue. The right-hand side assumes that every one of them corrects into
-the fullest bank. From then on the pass's flips are committed as they enter,
-the appliers free entries, and the pass is not cut by the rule above. If the
-condition does not hold, the lanes stay stalled and the cut rule ends the
-pass.
+where R counts the flips that the pass has still to queue and S the read
+steps not yet issued. A pass corrects exactly the lines of its axis whose
+syndrome had odd parity when it started, one flip each, so R is the number of
+those lines less the flips of the pass already queued. Each syndrome store
+keeps the count of its lines of odd parity. A load sets it from the parity
+bits it writes, each crossing update turns the parity of the line it updates
+(every column has bit 6 set), and the count of the pass axis is cleared at
+the pass barrier, where every line of odd parity has been corrected. The
+count of the pass axis stays constant during the pass.
 
-For example, with 16 lanes, let a queue fill as step 230 of the first pass is
-issued in window cycle 520 (left = 1,523), as it can at 3.5e-3. S is 26, and
-R is about (256 - 223) x 16 = 528 lines plus a few corrections on their way to
-a queue. The condition asks for 2 (176 + 528) + 26 + 12 = 1,446 cycles, so
-the pass is committed early and goes on at the pace of that bank's applier.
-The testbench's high-BER run shows both outcomes. A cube with 1,000 errors
-filled a queue (peak 176), was committed early and completed all six passes.
-A cube with 1,400 errors fills its fullest queue about two thirds into the
-first pass, with well over a thousand lines not yet decoded, so the condition
-fails. Its lanes stayed stalled until the cut rule ended the first pass in
-window cycle 1,681 (left fell below 2 x 176 + 12 = 364 in window cycle 1,680,
-and the registered comparison acts one cycle later). The cube left with no
-pass and the overrun flag.
+The right-hand side assumes that every flip still to come goes into the
+fullest bank, so it holds for any spread of the corrections over the banks
+and the lanes. A lane is granted at most once every three cycles, but it
+decodes at most 256 lines of a pass, and 3 x 256 is less than
+2 (175 + 256), so no lane can need more cycles than the bound. From the
+commit on, the pass's flips are committed as they enter, the appliers free
+entries, and the pass is not cut by the cut rule. If the condition does not
+hold, the lanes stay stalled. Neither side can then gain on the other,
+because left falls by two in the two cycles in which an applier frees an
+entry and a stalled flip takes it, so the cut rule ends the pass. That
+happens only when the flips still to come could not all be taken by one
+bank in the window, which needs a badly damaged cube (`Overrun rate`_).
+
+The condition is formed from registered occupancies and counts and is
+itself registered, so the commit acts two cycles after the state it judged,
+as the cut does. In those cycles flips only move from R into the queues,
+which leaves the sum unchanged.
+
+For example, with 16 lanes, take a cube with one error on each of the first
+205 x-lines of bank 0 in read order and no other error, a bit-error ratio of
+8e-4. Queue 0 is full in window cycle 450 (left = 1,593), when 53 read
+steps have been issued and 176 of the pass's flips queued. R is
+205 - 176 = 29 and S is 203, so the condition asks for
+2 (175 + 29) + 203 + 12 = 623 cycles, and the pass is committed early. It
+goes on at the pace of bank 0's applier and reaches its barrier in window
+cycle 677, and the cube leaves with all six passes. The testbench's
+high-BER run shows both outcomes. Cubes with 1,000 and 1,400 errors fill a
+queue, are committed early, and complete six and five passes. A cube with
+3,200 errors fills its fullest queue in window cycle 527 with 951 of its
+1,644 first-pass corrections still to queue, so the condition asks for
+2,416 cycles of the 1,516 left. The condition fails, and the cut rule ends
+its first pass in
+window cycle 1,681 (left fell below 2 x 176 + 12 = 364 in window cycle
+1,680, and the registered comparison acts one cycle later). The cube leaves
+with no pass and the overrun flag.
 
 Convergence
 -----------

@@ -11,7 +11,7 @@
  module decode_sequencer
    import fec3d_pkg::*;
  #(
-@@ -168,9 +170,9 @@
+@@ -170,9 +172,9 @@
    assign cut = phase == PHASE_PASS && ((short_of_time && !commit_through) || window_closing);
    assign barrier = phase == PHASE_PASS && settle == 2'd0 && !busy_seen && !cut;
    assign last_pass = pass_index == pass_limit - 4'd1;

@@ -49,6 +49,8 @@ module decode_sequencer
   input  logic [3:0] flip_push,
   input  logic [3:0][7:0] queue_occupancy,
   input  logic [3:0] queue_stuck,
+  input  logic [12:0] pass_odd_lines,
+  output logic [2:0] odd_clear,
 
   // result of the window
   output logic window_end,
@@ -132,7 +134,6 @@ module decode_sequencer
   logic [2:0] push_count;
   logic [12:0] decoded_pass;
   logic [12:0] pushed_pass;
-  logic [STEP_W:0] counted_steps;
 
   logic busy_sources;
   logic busy_stage;
@@ -142,6 +143,7 @@ module decode_sequencer
   logic appliers_idle_seen;
   logic [7:0] occupancy_now;
   logic [7:0] occupancy_seen;
+  logic [12:0] unqueued;
   logic [17:0] future_flips;
   logic [17:0] steps_unissued;
   logic [17:0] early_need;
@@ -339,19 +341,18 @@ module decode_sequencer
     if (reset || pass_start) begin
       decoded_pass <= 13'd0;
       pushed_pass <= 13'd0;
-      counted_steps <= '0;
     end else begin
       if (count_valid_2) begin
         decoded_pass <= decoded_pass + 13'(step_corrections);
-        counted_steps <= counted_steps + 1'b1;
       end
       pushed_pass <= pushed_pass + 13'(push_count);
     end
   end
 
-  // Lines whose corrections may still reach a queue: those not yet decoded
-  // and counted, and corrections decoded but not yet queued.
-  assign future_flips = 18'((STEPS - 32'(counted_steps)) * LANES) + 18'(decoded_pass - pushed_pass);
+  // Flips the pass has still to queue. Every line of the pass axis that
+  // had odd parity at the start of the pass is corrected exactly once.
+  assign unqueued = pass_odd_lines - pushed_pass;
+  assign future_flips = pass_odd_lines > pushed_pass ? 18'(unqueued) : 18'd0;
   assign steps_unissued = reading ? 18'(STEPS - 32'(next_step)) : 18'd0;
 
   // Status seen from the lanes, network and queues. Every busy source is
@@ -494,6 +495,7 @@ module decode_sequencer
       xy_free <= 1'b1;
       flush <= 1'b0;
       commit <= 1'b0;
+      odd_clear <= 3'b000;
       lane_clock_enable <= 1'b0;
       network_clock_enable <= 1'b0;
     end else begin
@@ -501,8 +503,28 @@ module decode_sequencer
       xy_free <= !(xy_hold_next || cut || flush || first_start || discard_copy);
       flush <= cut;
       commit <= barrier || early_commit;
+      odd_clear <= barrier ? read_axis : 3'b000;
       lane_clock_enable <= phase == PHASE_PASS || phase_next == PHASE_PASS;
       network_clock_enable <= phase == PHASE_PASS || phase_next == PHASE_PASS || occupancy_seen != 8'd0;
+    end
+  end
+
+  // Assertions judge nothing before reset has acted. The flag takes an
+  // initial value instead of a reset because it must be known before the
+  // first reset, and synthesis drops it because only assertions read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the odd-parity count of the pass axis is the pass's corrections
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && phase == PHASE_PASS) begin
+      assert (pushed_pass <= pass_odd_lines);
+      assert (!barrier || (decoded_pass == pass_odd_lines && pushed_pass == pass_odd_lines));
     end
   end
 

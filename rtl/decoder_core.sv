@@ -82,6 +82,9 @@ module decoder_core
   logic [2:0][3:0][6:0] load_address;
   logic [2:0][3:0][63:0] load_data;
   logic [2:0] second_source;
+  logic [2:0] odd_clear;
+  logic [2:0][12:0] odd_lines;
+  logic [12:0] pass_odd_lines;
 
   logic [LANES-1:0] push_valid;
   logic [LANES-1:0][STEP_W-1:0] push_step;
@@ -159,6 +162,8 @@ module decoder_core
     .flip_push(flip_push),
     .queue_occupancy(queue_occupancy),
     .queue_stuck(queue_stuck),
+    .pass_odd_lines(pass_odd_lines),
+    .odd_clear(odd_clear),
     .window_end(window_end),
     .cube_passes(cube_passes),
     .cube_overrun(cube_overrun),
@@ -208,9 +213,13 @@ module decoder_core
       .load_valid(load_valid[axis]),
       .load_address(load_address[axis]),
       .load_data(load_data[axis]),
+      .odd_clear(odd_clear[axis]),
+      .odd_lines(odd_lines[axis]),
       .busy(store_busy[axis])
     );
   end
+
+  assign pass_odd_lines = pass_axis == AXIS_Z ? odd_lines[2] : (pass_axis == AXIS_Y ? odd_lines[1] : odd_lines[0]);
 
   // decode lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -32,6 +32,10 @@ module syndrome_bank
   input  logic [6:0] load_address,
   input  logic [63:0] load_data,
 
+  // parity turns of updated lines
+  output logic parity_rise,
+  output logic parity_fall,
+
   output logic busy
 );
 
@@ -46,6 +50,8 @@ module syndrome_bank
   logic [5:0] modify_coordinate;
   logic modify_forward;
   logic [63:0] modify_mask;
+  logic [63:0] old_entry;
+  logic old_parity;
   logic [63:0] modified_entry;
   logic [63:0] last_entry;
   logic write_enable;
@@ -95,7 +101,21 @@ module syndrome_bank
   end
 
   assign modify_mask = {56'd0, bch_column(modify_coordinate)} << {modify_slot, 3'b000};
-  assign modified_entry = (modify_forward ? last_entry : array_read_data) ^ modify_mask;
+  assign old_entry = modify_forward ? last_entry : array_read_data;
+  assign modified_entry = old_entry ^ modify_mask;
+
+  // Every column has bit 6 set, so each update turns the line's parity.
+  assign old_parity = old_entry[{modify_slot, 3'd6}];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parity_rise <= 1'b0;
+      parity_fall <= 1'b0;
+    end else begin
+      parity_rise <= modify_valid && !old_parity;
+      parity_fall <= modify_valid && old_parity;
+    end
+  end
 
   gated_register #(
     .WIDTH(64)

@@ -37,12 +37,24 @@ module syndrome_store
   input  logic [3:0][6:0] load_address,
   input  logic [3:0][63:0] load_data,
 
+  // lines of odd parity, cleared at the barrier of this axis's pass
+  input  logic odd_clear,
+  output logic [12:0] odd_lines,
+
   output logic busy
 );
 
   localparam int ENTRIES_PER_STEP = LANES / 8;
 
   logic [3:0] bank_busy;
+  logic [3:0] parity_rise;
+  logic [3:0] parity_fall;
+  logic [5:0] load_odd;
+  logic [5:0] load_odd_registered;
+  logic load_restart;
+  logic load_restart_registered;
+  logic [2:0] rise_count;
+  logic [2:0] fall_count;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic bank_read;
@@ -104,10 +116,53 @@ module syndrome_store
       .load_valid(load_valid[bank]),
       .load_address(load_address[bank]),
       .load_data(load_data[bank]),
+      .parity_rise(parity_rise[bank]),
+      .parity_fall(parity_fall[bank]),
       .busy(bank_busy[bank])
     );
   end
 
   assign busy = bank_busy != 4'd0;
+
+  // Odd-parity lines. A load writes the whole store in address order, so
+  // its write of entry 0 starts the count again; a copy that restarts
+  // begins there too.
+  always_comb begin
+    load_odd = 6'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        load_odd = load_odd + 6'(load_valid[bank] && load_data[bank][8 * slot + 6]);
+      end
+    end
+  end
+
+  assign load_restart = load_valid[0] && load_address[0] == 7'd0;
+
+  always_comb begin
+    rise_count = 3'd0;
+    fall_count = 3'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      rise_count = rise_count + 3'(parity_rise[bank]);
+      fall_count = fall_count + 3'(parity_fall[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_odd_registered <= 6'd0;
+      load_restart_registered <= 1'b0;
+      odd_lines <= 13'd0;
+    end else begin
+      load_odd_registered <= load_odd;
+      load_restart_registered <= load_restart;
+      if (odd_clear) begin
+        odd_lines <= 13'd0;
+      end else if (load_restart_registered) begin
+        odd_lines <= 13'(load_odd_registered);
+      end else begin
+        odd_lines <= odd_lines + 13'(load_odd_registered) + 13'(rise_count) - 13'(fall_count);
+      end
+    end
+  end
 
 endmodule
