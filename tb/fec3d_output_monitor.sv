@@ -53,6 +53,7 @@ module fec3d_output_monitor (
   int last_limit;
   int last_converged_after;
   int last_quiet_from;
+  int last_residual;
   bit last_had_overrun;
   int recent_cubes;
   int cubes_since_reset;
@@ -92,6 +93,7 @@ module fec3d_output_monitor (
     last_limit = 0;
     last_converged_after = NOT_CONVERGED;
     last_quiet_from = 0;
+    last_residual = 0;
     last_had_overrun = 1'b0;
     recent_cubes = 0;
     cubes_since_reset = 0;
@@ -205,11 +207,12 @@ module fec3d_output_monitor (
     last_recent = current.recent(passes);
     recent_cubes += last_recent ? 1 : 0;
     last_corrections = current.corrections_in(passes);
+    last_residual = current.residual_errors(passes);
     mismatches = 0;
     word = 0;
     $display("cube %s out: latency %0d, passes %0d of %0d, overrun %0b, errors %0d, corrections per pass%s, converged after %0d, residual %0d",
              current.name, this_latency, passes, limit, out_overrun, current.errors, current.pass_summary(),
-             current.converged_after, current.residual_errors(passes));
+             current.converged_after, last_residual);
   endfunction
 
   function automatic void check_word();

@@ -27,7 +27,10 @@ module fec3d_tb;
   localparam int CORE_ACCEPT_EDGE = 4;
   localparam int APB_ACCEPT_EDGE = 4;
   localparam int NEVER_REACHED = 2047;
-  localparam int OVERRUNS_REPEATED = 6;
+  localparam int OVERRUNS_REPEATED = 7;
+  // first read steps, of 16 lanes, of the late corrections in the full_queue_step cubes
+  localparam int FULL_QUEUE_STEPS[4] = '{67, 98, 134, 160};
+  localparam int FULL_QUEUE_CUBES = 3 + $size(FULL_QUEUE_STEPS);
   // a pass whose only correction is made in its last read step takes one cycle more
   localparam string LAST_STEP_CUBE = "last_step_error";
   localparam int LAST_STEP_EXTRA_CYCLES = 1;
@@ -677,13 +680,115 @@ module fec3d_tb;
     return cube;
   endfunction
 
+  // The k-th of bank 0's x-lines in read order (z, then y), as 64 z + y. Each plane holds
+  // sixteen, in the y-groups g with (g + z) mod 4 = 0, and 16 lanes read four in each step.
+  function automatic int bank0_x_line(int k);
+    int z;
+    int rank;
+    int group;
+    z = k / 16;
+    rank = k % 16;
+    group = (4 - z % 4) % 4 + 4 * (rank / 4);
+    return SIDE * z + 4 * group + rank % 4;
+  endfunction
+
+  function automatic void add_bank0_error(reference_cube cube, random_source source, int k);
+    int line;
+    line = bank0_x_line(k);
+    cube.flip(source.below(SIDE), line % SIDE, line / SIDE);
+  endfunction
+
+  // 205 single errors in bank 0's x-lines, the first 205 in read order or spread evenly
+  // over all 1,024. Queue 0 fills in the first pass with 30 corrections still to come,
+  // so the pass must be committed early and the first pass corrects every error.
+  function automatic reference_cube full_queue_lines_cube(bit spread);
+    reference_cube cube;
+    cube = new(.cube_name(spread ? "full_queue_spread" : "full_queue_first"));
+    cube.encode(random, 1'b0);
+    for (int index = 0; index < 205; index++) begin
+      add_bank0_error(cube, random, spread ? index * 1024 / 205 : index);
+    end
+    cube.decode();
+    return cube;
+  endfunction
+
+  // 177 single errors in bank 0's x-lines from plane 0 on, and errors at a bit-error ratio
+  // of 1e-3 (197 in 3,072 lines) in the other banks' x-lines
+  function automatic reference_cube full_queue_mixed_cube();
+    reference_cube cube;
+    int x;
+    int y;
+    int z;
+    int done;
+    cube = new(.cube_name("full_queue_mixed"));
+    cube.encode(random, 1'b0);
+    for (int index = 0; index < 177; index++) begin
+      add_bank0_error(cube, random, index);
+    end
+    done = 0;
+    while (done < 197) begin
+      x = random.below(SIDE);
+      y = random.below(SIDE);
+      z = random.below(SIDE);
+      if ((y / 4 + z) % 4 != 0 && cube.get_bit(x, y, z) == cube.coded[SIDE * z + y][x]) begin
+        cube.flip(x, y, z);
+        done++;
+      end
+    end
+    cube.decode();
+    return cube;
+  endfunction
+
+  // 175 single errors in bank 0's first x-lines, which fill queue 0, then one in a bank-0
+  // x-line of each read step from step to step + 24 (steps of 16 lanes). While queue 0 is
+  // full, the lanes whose head flip waits for it take these corrections, and a lane buffer
+  // that reaches four stalls the read steps. Each cube draws its lines from a source of
+  // its own, so that it stays the same whatever the run sends before it.
+  function automatic reference_cube full_queue_step_cube(int step);
+    reference_cube cube;
+    random_source pattern;
+    cube = new(.cube_name($sformatf("full_queue_step%0d", step)));
+    cube.encode(random, 1'b0);
+    pattern = new(64'(step) * 64'd1_000_003 + 64'd24);
+    for (int index = 0; index < 175; index++) begin
+      add_bank0_error(cube, pattern, index);
+    end
+    for (int later = step; later <= step + 24; later++) begin
+      add_bank0_error(cube, pattern, 4 * later + pattern.below(4));
+    end
+    cube.decode();
+    return cube;
+  endfunction
+
+  // A cube whose first pass filled a queue leaves with all its passes and no overrun, and
+  // one whose errors are all single errors in x-lines leaves with every error corrected
+  task automatic check_full_queue(bit all_corrected);
+    if (monitor.last_overrun || last_peak < 175) begin
+      bench_log::error($sformatf("%s: overrun %0b, queue peak %0d; a full queue committed early must let the pass complete",
+                                 monitor.last_name, monitor.last_overrun, last_peak));
+    end
+    if (monitor.last_passes != monitor.last_limit) begin
+      bench_log::error($sformatf("%s: %0d of %0d passes; a full queue must not hold the pass until the cut",
+                                 monitor.last_name, monitor.last_passes, monitor.last_limit));
+    end
+    if (all_corrected && monitor.last_residual != 0) begin
+      bench_log::error($sformatf("%s: %0d errors left after %0d passes, none expected",
+                                 monitor.last_name, monitor.last_residual, monitor.last_passes));
+    end
+  endtask
+
   // High BER: cubes leave with the passes they completed, checked at that count. Two
-  // early commits, filling queues 0 and 1, send a last-step flip into each other queue. Six
-  // more cubes cut in their first pass take OVERRUNS past 8 before the last cube.
+  // early commits, filling queues 0 and 1, send a last-step flip into each other queue.
+  // Seven lightly damaged cubes fill queue 0 early in the first pass and must leave with
+  // every pass. Seven more cubes, whose 3,200 errors leave too many flips to come for an
+  // early commit, are cut in their first pass and take OVERRUNS past 8 before the last
+  // cube, whichever of the cubes before overran.
   task automatic run_overrun();
     int counts[4];
+    int first_repeated;
     reference_cube repeated;
     counts = '{1000, 1400, 3200, 525};
+    first_repeated = 6 + FULL_QUEUE_CUBES;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
     fork
       begin
@@ -692,7 +797,13 @@ module fec3d_tb;
         end
         send_cube(late_queue_cube(0, 63), 0);
         send_cube(late_queue_cube(1, 61), 0);
-        repeated = new_cube("overrun_repeated", counts[1]);
+        send_cube(full_queue_lines_cube(1'b0), 0);
+        send_cube(full_queue_lines_cube(1'b1), 0);
+        send_cube(full_queue_mixed_cube(), 0);
+        foreach (FULL_QUEUE_STEPS[index]) begin
+          send_cube(full_queue_step_cube(FULL_QUEUE_STEPS[index]), 0);
+        end
+        repeated = new_cube("overrun_repeated", counts[2]);
         for (int index = 0; index < OVERRUNS_REPEATED; index++) begin
           send_cube(repeated, 0);
         end
@@ -701,14 +812,18 @@ module fec3d_tb;
       end
       begin
         follow_cubes(3);
-        for (int index = 4; index < 6; index++) begin
+        for (int index = 4; index < first_repeated; index++) begin
           follow_cubes_from(index, index);
-          if (monitor.last_overrun || last_peak < 175) begin
-            bench_log::error($sformatf("%s: overrun %0b, queue peak %0d; a full queue committed early must let the pass complete",
-                                       monitor.last_name, monitor.last_overrun, last_peak));
+          check_full_queue(monitor.last_name != "full_queue_mixed");
+        end
+        for (int index = first_repeated; index < first_repeated + OVERRUNS_REPEATED; index++) begin
+          follow_cubes_from(index, index);
+          if (!monitor.last_overrun || monitor.last_passes != 0) begin
+            bench_log::error($sformatf("%s: %0d passes, overrun %0b; the repeated cube must be cut in its first pass",
+                                       monitor.last_name, monitor.last_passes, monitor.last_overrun));
           end
         end
-        follow_cubes_from(6, 6 + OVERRUNS_REPEATED);
+        follow_cubes_from(first_repeated + OVERRUNS_REPEATED, first_repeated + OVERRUNS_REPEATED);
       end
     join
     wait_drained();
@@ -1613,7 +1728,7 @@ module fec3d_tb;
     #1ps;
     case (test)
       "workload": edge_limit = 30000;
-      "overrun": edge_limit = 38000;
+      "overrun": edge_limit = 53000;
       "burst": edge_limit = 30000;
       "converge_late": edge_limit = 20000;
       "framing": edge_limit = 34000;
