@@ -103,6 +103,10 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
     above_masks = [((1 << lanes) - 1) ^ ((2 << lane) - 1) for lane in range(lanes)]
     traffic_steps = [sorted(by_step) for by_step in traffic]
 
+    # Corrections of each pass. The syndrome stores count the lines of odd
+    # parity, and each of them is corrected exactly once in its pass.
+    pass_lines = [sum(len(entries) for entries in by_step.values()) for by_step in traffic]
+
     # sequencer
     stopped = False
     pass_index = -1
@@ -113,9 +117,9 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
     commit_through = False
     commit = False
     flush = False
-    counted_steps = 0
     decoded_pass = 0
     pushed_pass = 0
+    odd_lines = 0
     stall_seen = False
     stuck_seen = False
     occupancy_seen = 0
@@ -170,6 +174,10 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
     figures = {
         "barriers": [],
         "early_commit": -1,
+        "early_commits": 0,
+        "early_passes": 0,
+        "early_end": -1,
+        "early_cut": False,
         "cut": -1,
         "cut_pass": -1,
         "stuck": False,
@@ -224,6 +232,7 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
 
     stall_cycles = 0
     cut_margin = WINDOW_CYCLES
+    early_margin = WINDOW_CYCLES
     queue_peak = 0
     cycle = load_end
     first_start = True
@@ -252,21 +261,29 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
                 for offset in range(jump):
                     if issued and issued[0] + 7 == cycle + offset:
                         issued.popleft()
-                        counted_steps += 1
                     issued.append(cycle + offset)
                 next_step += jump
                 cycle += jump
                 busy_seen = busy_stage = True
-                early_need = 2 * (steps - counted_steps) * lanes + (steps - next_step) + CUT_ALLOWANCE
-                if not commit_through:
+
+                # the tests as registered in the last jumped cycle, with no
+                # flip in the queues and none entering
+                future_flips = max(0, odd_lines - pushed_pass)
+                early_fits = LAST_CYCLE - (cycle - 1) >= 2 * future_flips + (steps - next_step + 2) + CUT_ALLOWANCE
+                early_need = 2 * future_flips + (steps - next_step + 1) + CUT_ALLOWANCE
+                if commit_through:
+                    early_margin = min(early_margin, LAST_CYCLE - (cycle - 1) - CUT_ALLOWANCE)
+                else:
                     cut_margin = min(cut_margin, LAST_CYCLE - (cycle - 1) - CUT_ALLOWANCE)
             while cycle < quiet_end and not short_of_time:
                 cycles_left = LAST_CYCLE - cycle
-                if not commit_through:
+                if commit_through:
+                    early_margin = min(early_margin, cycles_left - 2 * occupancy_seen - CUT_ALLOWANCE)
+                else:
                     cut_margin = min(cut_margin, cycles_left - 2 * occupancy_seen - CUT_ALLOWANCE)
                 if occupancy_seen > queue_peak:
                     queue_peak = occupancy_seen
-                future_flips = (steps - counted_steps) * lanes + decoded_pass - pushed_pass
+                future_flips = max(0, odd_lines - pushed_pass)
                 occupancy_now = max(occupancy)
                 appliers_idle = not any(holding)
                 if queues_busy:
@@ -282,7 +299,6 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
                 busy_stage = True
                 if issued and issued[0] + 7 == cycle:
                     issued.popleft()
-                    counted_steps += 1
                 issued.append(cycle)
                 if next_step == steps - 1:
                     reading = False
@@ -335,17 +351,19 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
         last_pass = pass_index == passes_total - 1
         pass_start = first_start or (barrier and not last_pass)
         stop = cut or (barrier and last_pass)
-        early_commit = in_pass and not commit_through and not cut and not barrier and stuck_seen and early_fits
+        early_commit = in_pass and settle == 0 and not commit_through and not cut and not barrier and stuck_seen and early_fits
         issue = reading and not stall_seen and not stop
         busy_sources = reading or pipeline_busy or bool(heads) or network_state
-        future_flips = (steps - counted_steps) * lanes + decoded_pass - pushed_pass
+        future_flips = max(0, odd_lines - pushed_pass)
         steps_unissued = steps - next_step if reading else 0
 
         # window record
         if in_pass:
             if reading and stall_seen:
                 stall_cycles += 1
-            if not commit_through and cycles_left - 2 * occupancy_seen - CUT_ALLOWANCE < cut_margin:
+            if commit_through:
+                early_margin = min(early_margin, cycles_left - 2 * occupancy_seen - CUT_ALLOWANCE)
+            elif cycles_left - 2 * occupancy_seen - CUT_ALLOWANCE < cut_margin:
                 cut_margin = cycles_left - 2 * occupancy_seen - CUT_ALLOWANCE
         if occupancy_seen > queue_peak:
             queue_peak = occupancy_seen
@@ -356,6 +374,8 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
             converging = (not converged and not pass_corrected and history & 3 == 0 and history_count >= 2
                           and occupancy_seen == 0 and appliers_idle_seen)
             figures["barriers"].append(cycle)
+            if commit_through:
+                figures["early_end"] = cycle
             if pass_index == 0:
                 figures["first_end"] = cycle
             if converging:
@@ -369,8 +389,12 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
         if cut:
             figures["cut"] = cycle
             figures["cut_pass"] = pass_index
+            if commit_through:
+                figures["early_cut"] = True
         if early_commit:
             figures["early_commit"] = cycle
+            figures["early_commits"] += 1
+            figures["early_passes"] |= 1 << pass_index
 
         # lane buffers
         any_nearly_full = nearly_full != 0
@@ -472,7 +496,7 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
             commit_through = False
             decoded_pass = 0
             pushed_pass = 0
-            counted_steps = 0
+            odd_lines = pass_lines[pass_index]
             first_start = False
         else:
             if stop:
@@ -494,7 +518,6 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
                     commit_through = True
             if counting is not None:
                 decoded_pass += counting
-                counted_steps += 1
             pushed_pass += push_count
         if cut:
             issued.clear()
@@ -508,6 +531,7 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
     figures["pointers"] = above
     figures["stall_cycles"] = stall_cycles
     figures["cut_margin"] = cut_margin
+    figures["early_margin"] = early_margin
     figures["queue_peak"] = queue_peak
     figures["passes"] = passes_total if converged else passes_completed
     figures["completed"] = passes_completed
@@ -522,8 +546,8 @@ def play_window(traffic, lanes=16, depth=QUEUE_DEPTH, load_end=LOAD_END, pointer
 RECORD_FIELDS = (
     "ber", "cube", "errors", "first_pass_corrections", "largest_bank_flips", "converged_after",
     "completed", "passes", "overrun", "converged", "first_pass_cycles", "last_pass_end", "window_used",
-    "early_commit", "cut", "cut_pass", "queue_peak", "cut_margin", "last_write", "stall_cycles",
-    "residual", "pointers",
+    "early_commit", "early_commits", "early_passes", "early_end", "early_margin", "early_cut", "cut", "cut_pass",
+    "queue_peak", "cut_margin", "last_write", "stall_cycles", "residual", "pointers",
 )
 
 
@@ -561,6 +585,11 @@ def cube_record(seed, ber, index, pointers, lanes=16):
         "last_pass_end": window["last_pass_end"],
         "window_used": window["last_pass_end"] if complete else LAST_CYCLE,
         "early_commit": window["early_commit"],
+        "early_commits": window["early_commits"],
+        "early_passes": window["early_passes"],
+        "early_end": window["early_end"],
+        "early_margin": window["early_margin"],
+        "early_cut": int(window["early_cut"]),
         "cut": window["cut"],
         "cut_pass": window["cut_pass"],
         "queue_peak": window["queue_peak"],
@@ -609,16 +638,20 @@ def summarise(records):
     shortfall = upper([-r["cut_margin"] for r in records], PERCENTILE)
     last_write = upper([r["last_write"] for r in records], PERCENTILE)
     first_cycles = [r["first_pass_cycles"] for r in records if r["first_pass_cycles"] >= 0]
+    early = [r for r in records if r["early_commits"]]
     by_completed = {}
+    by_cut_pass = {}
     for r in records:
         if r["overrun"]:
             by_completed[str(r["completed"])] = by_completed.get(str(r["completed"]), 0) + 1
+            by_cut_pass[str(r["cut_pass"])] = by_cut_pass.get(str(r["cut_pass"]), 0) + 1
     return {
         "cubes": cubes,
         "errors_mean": round(sum(r["errors"] for r in records) / cubes, 2),
         "measured_ber": round(sum(r["errors"] for r in records) / cubes / 262144, 7),
         "overruns": overruns,
         "overruns_by_completed_passes": by_completed,
+        "overruns_by_cut_pass": by_cut_pass,
         "overrun_rate": rate,
         "overrun_rate_bound95": bound,
         "chip_overruns_per_second": chip_per_second,
@@ -628,6 +661,10 @@ def summarise(records):
         "chip_bound95_per_day": bound_per_second * 86400,
         "cubes_with_full_queue": sum(1 for r in records if r["early_commit"] >= 0 or r["queue_peak"] >= QUEUE_DEPTH),
         "early_commits": sum(1 for r in records if r["early_commit"] >= 0),
+        "early_committed_passes": sum(r["early_commits"] for r in early),
+        "early_margin_min": min(r["early_margin"] for r in early) if early else -1,
+        "early_end_max": max(r["early_end"] for r in early) if early else -1,
+        "early_cuts": sum(r["early_cut"] for r in early),
         "cuts": sum(1 for r in records if r["cut"] >= 0),
         "late_cuts": sum(1 for r in records if r["cut"] >= LATE_CUT),
         "unconverged": sum(1 for r in records if not r["converged"]),
@@ -657,7 +694,8 @@ def report(summary, stream=sys.stdout):
     for ber, figures in summary["bers"].items():
         print(f"BER {float(ber):g}: {figures['cubes']} cubes, {figures['errors_mean']} errors per cube "
               f"(measured {figures['measured_ber']:.3e})", file=stream)
-        print(f"  overruns {figures['overruns']} (by passes completed {figures['overruns_by_completed_passes']}), "
+        print(f"  overruns {figures['overruns']} (by passes completed {figures['overruns_by_completed_passes']}, "
+              f"by pass cut {figures['overruns_by_cut_pass']}), "
               f"rate {figures['overrun_rate']:.2e} per cube, 95% bound {figures['overrun_rate_bound95']:.2e}", file=stream)
         print(f"  chip of {INSTANCES}: {figures['chip_overruns_per_second']:.3g} overruns/s, "
               f"{figures['chip_overruns_per_hour']:.3g}/h, {figures['chip_overruns_per_day']:.3g}/day; "
@@ -666,6 +704,12 @@ def report(summary, stream=sys.stdout):
         print(f"  full queue in {figures['cubes_with_full_queue']} cubes, early commits {figures['early_commits']}, "
               f"cuts {figures['cuts']} ({figures['late_cuts']} after window cycle {LATE_CUT}), unconverged "
               f"{figures['unconverged']}, cubes with residual errors {figures['residual_cubes']}", file=stream)
+        print(f"  early-committed passes {figures['early_committed_passes']}: least margin after the commit "
+              f"(left - 2 x occupancy - {CUT_ALLOWANCE}) {figures['early_margin_min']}, latest barrier in window cycle "
+              f"{figures['early_end_max']}, cut by the backstop {figures['early_cuts']}", file=stream)
+        if figures["early_cuts"]:
+            print(f"  DESIGN FAULT: {figures['early_cuts']} cubes had an early-committed pass cut in window cycle "
+                  f"{LAST_CYCLE - 1}", file=stream)
         print(f"  first pass cycles: mean {figures['first_pass_cycles_mean']}, 99.99th percentile "
               f"{figures['first_pass_cycles_p9999']}, max {figures['first_pass_cycles_max']}", file=stream)
         print(f"  last pass ends by window cycle {figures['window_used_p9999']} at the 99.99th percentile "
@@ -679,11 +723,11 @@ def report(summary, stream=sys.stdout):
               f"stall cycles {figures['stall_cycles_p9999']}", file=stream)
 
 
-# Tail of the overrun rate. Every overrun seen comes from a first pass
-# whose fullest flip-queue bank gathers so many flips that its queue fills
-# before the early commit can take the lines still to come. A bank's
-# first-pass flips are binomial: each of its 1,024 x-lines is corrected when
-# it holds an odd number of errors, and the four banks hold disjoint lines.
+# Tail of the overrun rate. A full flip queue paces the rest of the first
+# pass at its applier's two cycles a flip, so the fuller the fullest bank,
+# the later the window's last pass ends. A bank's first-pass flips are
+# binomial: each of its 1,024 x-lines is corrected when it holds an odd
+# number of errors, and the four banks hold disjoint lines.
 
 def first_pass_probability(ber):
     return (1.0 - (1.0 - 2.0 * ber) ** 64) / 2.0
@@ -705,25 +749,27 @@ def largest_bank_distribution(ber, lines=1024):
     return [at_least[k] - at_least[k + 1] for k in range(lines + 1)]
 
 
-def overrun_tail(records, bers):
+def overrun_tail(records, bers, threshold=None):
     """Overrun rate at each BER from the binomial fullest bank and the overrun
     share that the records show for each fullest-bank count.
 
     The threshold is the smallest fullest-bank count of any overrun in the
-    records; P(fullest bank >= threshold) bounds the rate if no cube below it
-    overruns. The estimate weights each count with the records' overrun share
-    at that count (pooled over their BERs, in groups of four counts).
+    records unless one is given; P(fullest bank >= threshold) bounds the rate
+    if no cube below it overruns. The estimate weights each count with the
+    records' overrun share at that count (pooled over their BERs, in groups
+    of four counts).
     """
-    overrun_counts = [r["largest_bank_flips"] for r in records if r["overrun"]]
-    if not overrun_counts:
-        raise ValueError("the records hold no overrun")
-    threshold = min(overrun_counts)
+    if threshold is None:
+        overrun_counts = [r["largest_bank_flips"] for r in records if r["overrun"]]
+        if not overrun_counts:
+            raise ValueError("the records hold no overrun")
+        threshold = min(overrun_counts)
     groups = {}
     for r in records:
         group = groups.setdefault(r["largest_bank_flips"] // 4, [0, 0])
         group[0] += 1
         group[1] += r["overrun"]
-    below = sum(1 for r in records if r["largest_bank_flips"] < threshold)
+    below = [r for r in records if r["largest_bank_flips"] < threshold]
     rows = []
     for ber in bers:
         distribution = largest_bank_distribution(ber)
@@ -740,11 +786,19 @@ def command_tail(arguments):
     records = []
     for folder in arguments.folders:
         records += read_records(folder)
-    threshold, below, rows = overrun_tail(records, arguments.bers)
+    try:
+        threshold, below, rows = overrun_tail(records, arguments.bers, arguments.threshold)
+    except ValueError as error:
+        print(f"overrun_statistics tail: {error}; give --threshold", file=sys.stderr)
+        return 1
     chip = CLOCK_HZ / CUBE_INTERVAL * INSTANCES
-    print(f"{len(records)} cubes from {', '.join(arguments.folders)}: {sum(r['overrun'] for r in records)} overruns, "
-          f"all with a fullest first-pass bank of {threshold} flips or more; {below} cubes below {threshold}, "
-          "none of them overran")
+    overruns = [r for r in records if r["overrun"]]
+    below_overruns = sum(r["overrun"] for r in below)
+    latest = max((r["window_used"] for r in below), default=-1)
+    print(f"{len(records)} cubes from {', '.join(arguments.folders)}: {len(overruns)} overruns, the smallest fullest "
+          f"first-pass bank of an overrun {min((r['largest_bank_flips'] for r in overruns), default='none')}")
+    print(f"{len(below)} cubes with a fullest first-pass bank below {threshold}: {below_overruns} overruns, last pass "
+          f"ended by window cycle {latest} at the latest")
     for row in rows:
         print(f"BER {row['ber']:g}: P(fullest bank >= {threshold}) {row['bound']:.2e} per cube "
               f"(chip {row['bound'] * chip:.2e}/s, {row['bound'] * chip * 86400:.2e}/day); estimate "
@@ -820,10 +874,21 @@ def check_result(folder, least_cubes=LEAST_CUBES, replays=4):
                 r["last_write"] <= LAST_CYCLE,
                 r["window_used"] <= LAST_CYCLE,
                 r["overrun"] == 0 or r["cut"] >= 0,
+                (r["early_commits"] > 0) == (r["early_commit"] >= 0),
+                r["early_cut"] == 0 or r["cut"] == LAST_CYCLE - 1,
+                r["early_commits"] == 0 or r["early_cut"] or 0 <= r["early_end"] <= LAST_CYCLE - 2,
+                bin(r["early_passes"]).count("1") == r["early_commits"],
             )
             if not all(rules):
                 faults.append(f"BER {ber:g}, cube {r['cube']}: fields contradict each other")
                 break
+
+        # The early commit's bound should keep every committed pass from the
+        # backstop, so a pass cut there is a fault of the design.
+        for r in cubes:
+            if r["early_cut"]:
+                faults.append(f"BER {ber:g}, cube {r['cube']}: a pass committed early was cut in window cycle "
+                              f"{LAST_CYCLE - 1}")
 
         # play again the worst cubes and a few others from their stored pointers
         picks = {max(cubes, key=lambda r: (r["window_used"], r["cube"]))["cube"],
@@ -892,8 +957,10 @@ def main(argv=None):
 
     words = sys.argv[1:] if argv is None else list(argv)
     tail = commands.add_parser("tail", help="overrun rate at low BERs from the fullest first-pass bank")
-    tail.add_argument("folders", nargs="+", help="result folders whose records hold overruns")
+    tail.add_argument("folders", nargs="+", help="result folders")
     tail.add_argument("--bers", type=float, nargs="+", default=list(DEFAULT_BERS))
+    tail.add_argument("--threshold", type=int,
+                      help="fullest-bank count to bound from (default: the smallest of an overrun)")
     tail.set_defaults(handler=command_tail)
 
     arguments = parser.parse_args(words)
