@@ -336,14 +336,20 @@ module decode_sequencer
     step_corrections <= step_sum;
   end
 
-  // corrections decoded and flips queued in this pass
+  // Corrections decoded and flips queued in this pass. The pass's
+  // correction flag is a register of its own, since revision B's idle
+  // stop takes it into the start of the next pass.
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       decoded_pass <= 13'd0;
       pushed_pass <= 13'd0;
+      pass_corrected <= 1'b0;
     end else begin
       if (count_valid_2) begin
         decoded_pass <= decoded_pass + 13'(step_corrections);
+      end
+      if (count_valid_2 && step_corrections != '0) begin
+        pass_corrected <= 1'b1;
       end
       pushed_pass <= pushed_pass + 13'(push_count);
     end
@@ -389,7 +395,9 @@ module decode_sequencer
     end
   end
 
-  // cut and early commit tests, registered
+  // Cut and early commit tests, registered. The early-commit test of a
+  // new pass stays false for its first two cycles, in which its inputs
+  // still hold the last pass's state.
   always_ff @(posedge clk) begin
     if (reset) begin
       early_need <= 18'd0;
@@ -397,14 +405,13 @@ module decode_sequencer
       short_of_time <= 1'b0;
     end else begin
       early_need <= 18'd2 * (18'(occupancy_seen) + future_flips) + steps_unissued + 18'(CUT_ALLOWANCE);
-      early_fits <= 18'(cycles_left) >= early_need;
+      early_fits <= !pass_start && settle != 2'd2 && 18'(cycles_left) >= early_need;
       short_of_time <= 18'(cycles_left) < 18'd2 * 18'(occupancy_seen) + 18'(CUT_ALLOWANCE);
     end
   end
 
   // Window record. A window holds at most 12 passes of 4,096 corrections,
   // so the correction count never reaches its saturation value.
-  assign pass_corrected = decoded_pass != 13'd0;
   assign converging = barrier && !converged && !pass_corrected && history[1:0] == 2'b00 && history_count >= 2'd2
                       && occupancy_seen == 8'd0 && appliers_idle_seen;
 
