@@ -155,6 +155,7 @@ module fec3d_tb;
   longint edge_limit;
   bit load_exact;
   int last_peak;
+  int last_passes_end;
 
   // workload figures read over APB
   int load_cycles_most;
@@ -181,6 +182,7 @@ module fec3d_tb;
     edge_limit = 200000;
     load_exact = 1'b0;
     last_peak = 0;
+    last_passes_end = 0;
     load_cycles_most = 0;
     first_pass_cycles_most = 0;
     passes_end_most = 0;
@@ -429,6 +431,7 @@ module fec3d_tb;
     passes_end = int'(ending[10:0]);
     peak = int'(ending[23:16]);
     last_peak = peak;
+    last_passes_end = passes_end;
     if (timing[15:11] !== 5'd0 || timing[31:27] !== 5'd0 || ending[15:11] !== 5'd0 || ending[31:24] !== 8'd0) begin
       bench_log::error($sformatf("%s: reserved bits set in LAST_TIMING %h or LAST_END %h", where, timing, ending));
     end
@@ -760,6 +763,38 @@ module fec3d_tb;
     return cube;
   endfunction
 
+  // 175 single errors in bank 0's last x-lines in read order, which fill queue 0 at the
+  // first pass's end, and two errors in each of bank 0's first 300 x-lines, which the y
+  // pass corrects as 600 flips into bank 0. The errors of one plane's double lines sit at
+  // distinct x, so that each y-line holds one. The first pass is committed early near its
+  // end, and in the y pass's first two cycles the registered judgment is still the first
+  // pass's, so an early commit there would let the y pass run past its cut. The y pass is
+  // held by the full queue and cut, and the cube leaves with one pass and the overrun flag.
+  // The cube draws from a source of its own, so that the cubes after it stay the same.
+  function automatic reference_cube stale_commit_cube();
+    reference_cube cube;
+    random_source pattern;
+    int line;
+    int offset;
+    cube = new(.cube_name("stale_commit"));
+    pattern = new(64'd2_024_664);
+    cube.encode(pattern, 1'b0);
+    for (int index = 1024 - 175; index < 1024; index++) begin
+      add_bank0_error(cube, pattern, index);
+    end
+    for (int index = 0; index < 300; index++) begin
+      if (index % 16 == 0) begin
+        offset = pattern.below(SIDE);
+      end
+      line = bank0_x_line(index);
+      for (int error = 0; error < 2; error++) begin
+        cube.flip((offset + 2 * (index % 16) + error) % SIDE, line % SIDE, line / SIDE);
+      end
+    end
+    cube.decode();
+    return cube;
+  endfunction
+
   // A cube whose first pass filled a queue leaves with all its passes and no overrun, and
   // one whose errors are all single errors in x-lines leaves with every error corrected
   task automatic check_full_queue(bit all_corrected);
@@ -780,15 +815,18 @@ module fec3d_tb;
   // High BER: cubes leave with the passes they completed, checked at that count. Two
   // early commits, filling queues 0 and 1, send a last-step flip into each other queue.
   // Seven lightly damaged cubes fill queue 0 early in the first pass and must leave with
-  // every pass. Seven more cubes, whose 3,200 errors leave too many flips to come for an
-  // early commit, are cut in their first pass and take OVERRUNS past 8 before the last
-  // cube, whichever of the cubes before overran.
+  // every pass. One cube, whose first pass leaves queue 0 full, must not be committed early
+  // in its second pass on the first pass's judgment. Seven more cubes, whose 3,200 errors
+  // leave too many flips to come for an early commit, are cut in their first pass and take
+  // OVERRUNS past 8 before the last cube, whichever of the cubes before overran.
   task automatic run_overrun();
     int counts[4];
+    int stale_index;
     int first_repeated;
     reference_cube repeated;
     counts = '{1000, 1400, 3200, 525};
-    first_repeated = 6 + FULL_QUEUE_CUBES;
+    stale_index = 6 + FULL_QUEUE_CUBES;
+    first_repeated = stale_index + 1;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
     fork
       begin
@@ -803,6 +841,7 @@ module fec3d_tb;
         foreach (FULL_QUEUE_STEPS[index]) begin
           send_cube(full_queue_step_cube(FULL_QUEUE_STEPS[index]), 0);
         end
+        send_cube(stale_commit_cube(), 0);
         repeated = new_cube("overrun_repeated", counts[2]);
         for (int index = 0; index < OVERRUNS_REPEATED; index++) begin
           send_cube(repeated, 0);
@@ -812,9 +851,16 @@ module fec3d_tb;
       end
       begin
         follow_cubes(3);
-        for (int index = 4; index < first_repeated; index++) begin
+        for (int index = 4; index < stale_index; index++) begin
           follow_cubes_from(index, index);
           check_full_queue(monitor.last_name != "full_queue_mixed");
+        end
+
+        // cut rule with queue 0 full of 176 uncommitted flips
+        follow_cubes_from(stale_index, stale_index);
+        if (monitor.last_passes != 1 || !monitor.last_overrun || last_passes_end != 1681) begin
+          bench_log::error($sformatf("%s: %0d passes, overrun %0b, LAST_END %0d; the second pass must be held by the full queue and cut in window cycle 1,681",
+                                     monitor.last_name, monitor.last_passes, monitor.last_overrun, last_passes_end));
         end
         for (int index = first_repeated; index < first_repeated + OVERRUNS_REPEATED; index++) begin
           follow_cubes_from(index, index);
