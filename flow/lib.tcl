@@ -487,9 +487,12 @@ proc place_port_buffers_at_pins {port_names} {
     if {$net eq "NULL"} {
       error "port $name has no net"
     }
+    # The port's own buffer drives an output port's net and loads an input
+    # port's; a buffer of the logic may also load the net of a chain's end.
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
     set buffers {}
     foreach iterm [$net getITerms] {
-      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal] == $output} {
         lappend buffers [$iterm getInst]
       }
     }
@@ -506,8 +509,13 @@ proc place_port_buffers_at_pins {port_names} {
 }
 
 # Buffer each switching port that has none: data ports, not clocks or unused inputs
-proc buffer_remaining_ports {buffer_cell skip} {
+#
+# An output port in alone gets a buffer that drives the port only. The
+# others' buffer takes every load of the net, which would pull the logic
+# that a scan chain's last flop drives to the scan port's pin.
+proc buffer_remaining_ports {buffer_cell skip {alone {}}} {
   set added {}
+  set master [[ord::get_db] findMaster $buffer_cell]
   foreach bterm [[block] getBTerms] {
     set name [$bterm getName]
     if {[lsearch -exact $skip $name] >= 0} continue
@@ -521,7 +529,25 @@ proc buffer_remaining_ports {buffer_cell skip} {
       if {[$bterm getIoType] eq "OUTPUT" && [string match TIE* [[$inst getMaster] getName]]} continue
     }
     set tag [regsub -all {[^A-Za-z0-9]+} $name _]
-    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer_$tag -net_name port_net_$tag
+    if {[lsearch -exact $alone $name] >= 0 && [$bterm getIoType] eq "OUTPUT"} {
+      set driver [lindex $iterms 0]
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set buffer [odb::dbInst_create [block] $master port_buffer_$tag]
+      set port_net [odb::dbNet_create [block] port_net_$tag]
+      $bterm disconnect
+      $bterm connect $port_net
+      [signal_iterm $buffer input] connect $net
+      [signal_iterm $buffer output] connect $port_net
+      lassign [[$driver getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer_$tag -net_name port_net_$tag
+    }
     lappend added $name
   }
   return $added

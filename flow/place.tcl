@@ -39,7 +39,7 @@ set lines [insert_spare_cells [microns [$die dx]] [microns [$die dy]]]
 write_lines $report_dir/spares.txt $lines
 
 stitch_scan_chains $chain_clocks $first_stage_pattern $report_dir/chains.txt
-buffer_remaining_ports $port_buffer $clock_ports
+buffer_remaining_ports $port_buffer $clock_ports [port_names {scan_out[*]}]
 keep_port_buffers {}
 sweep_dead_cells
 set lines [place_port_buffers_at_pins [port_names {scan_in[*] scan_out[*]}]]
