@@ -140,27 +140,33 @@ write_lines $report_dir/$label.txt $lines
 
 # scan_en is a constant in both modes, so no timing check sees its tree. In
 # shift mode its case analysis is lifted here, the port is launched at 0 ps
-# on clk, and the latest arrival at any SE pin (scan flops and clock gates)
-# is reported with its setup slack against the next shift edge, which is
-# what the tester needs between changing scan_en and the next clock edge.
+# on each clock in turn, and the latest arrival at any SE pin (scan flops
+# and clock gates) of that clock is reported with its setup slack against
+# the next shift edge, which is what the tester needs between changing
+# scan_en and the next clock edge. A launch on the other clock would time
+# the pin against the bound of the clock crossings instead.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  set count 0
   set latest ""
   set tightest ""
-  foreach path $paths {
-    set arrival [get_property $path arrival]
-    set slack [get_property $path slack]
-    if {$latest eq "" || $arrival > [lindex $latest 0]} {
-      set latest [list $arrival [get_full_name [get_property $path endpoint]]]
-    }
-    if {$tightest eq "" || $slack < [lindex $tightest 0]} {
-      set tightest [list $slack [get_full_name [get_property $path endpoint]]]
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock [get_ports scan_en]
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_name [get_property $path endpoint_clock]] ne [get_name $clock]} continue
+      incr count
+      set arrival [get_property $path arrival]
+      set slack [get_property $path slack]
+      if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name [get_property $path endpoint]]]
+      }
+      if {$tightest eq "" || $slack < [lindex $tightest 0]} {
+        set tightest [list $slack [get_full_name [get_property $path endpoint]]]
+      }
     }
   }
-  set lines [list [format "scan_en_paths        %8d" [llength $paths]]]
-  if {[llength $paths]} {
+  set lines [list [format "scan_en_paths        %8d" $count]]
+  if {$count} {
     lappend lines [format "scan_en_arrival_ps   %8.1f" [lindex $latest 0]]
     lappend lines [format "scan_en_slack_ps     %8.1f" [lindex $tightest 0]]
     lappend lines [format "shift_period_ps      %8.1f" [get_property [get_clocks clk] period]]
