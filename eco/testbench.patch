@@ -1,6 +1,6 @@
 --- a/tb/fec3d_tb.sv
 +++ b/tb/fec3d_tb.sv
-@@ -162,6 +162,7 @@
+@@ -163,6 +163,7 @@
    int first_pass_cycles_most;
    int passes_end_most;
    int queue_peak_most;
@@ -8,7 +8,7 @@
  
    initial begin
      edges = 0;
-@@ -187,6 +188,7 @@
+@@ -188,6 +189,7 @@
      first_pass_cycles_most = 0;
      passes_end_most = 0;
      queue_peak_most = 0;
@@ -16,7 +16,7 @@
      $timeformat(-9, 1, " ns", 0);
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -526,12 +528,36 @@
+@@ -527,12 +529,36 @@
        wait_cube_out(index);
        pclk_cycles(11);
        check_last_cube($sformatf("cube %0d", index));
@@ -53,7 +53,7 @@
    // ---------------------------------------------------------------- crafted errors
  
    function automatic void add_row(reference_cube cube, int y, int z, int x_first, int x_count);
-@@ -650,6 +676,9 @@
+@@ -651,6 +677,9 @@
      $display("FIGURE first_pass_cycles %0d", first_pass_cycles_most);
      $display("FIGURE passes_end_cycle %0d", passes_end_most);
      $display("FIGURE queue_peak %0d", queue_peak_most);

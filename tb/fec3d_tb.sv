@@ -31,6 +31,7 @@ module fec3d_tb;
   // first read steps, of 16 lanes, of the late corrections in the full_queue_step cubes
   localparam int FULL_QUEUE_STEPS[4] = '{67, 98, 134, 160};
   localparam int FULL_QUEUE_CUBES = 3 + $size(FULL_QUEUE_STEPS);
+  localparam int Z_COMMIT_SQUARES = 56;
   // a pass whose only correction is made in its last read step takes one cycle more
   localparam string LAST_STEP_CUBE = "last_step_error";
   localparam int LAST_STEP_EXTRA_CYCLES = 1;
@@ -795,6 +796,39 @@ module fec3d_tb;
     return cube;
   endfunction
 
+  // Full rows y = 0 and 1 of plane 0 and half rows y = 2 and 3 of plane 4, 192 errors whose
+  // z-pass flips go to cube bank 0, then 56 squares of four errors in rows 16 to 19 whose
+  // flips go to banks 1 to 3. Every x-line and y-line holds an even count of errors and
+  // every z-line one, so only the first z pass corrects, 416 lines. Queue 0 fills and the
+  // pass is committed early in window cycle 982, where the condition holds by 8 cycles,
+  // so an R too large by 8 would hold the pass until the cut. The cube leaves with five
+  // passes, cut in its final z pass. It draws from a source of its own, so that the cubes
+  // after it stay the same.
+  function automatic reference_cube z_commit_cube();
+    reference_cube cube;
+    random_source pattern;
+    int bank;
+    int x;
+    int y;
+    int z;
+    cube = new(.cube_name("z_pass_commit"));
+    pattern = new(64'd2_026_359);
+    cube.encode(pattern, 1'b0);
+    add_row(cube, 0, 0, 0, SIDE);
+    add_row(cube, 1, 0, 0, SIDE);
+    add_row(cube, 2, 4, 0, SIDE / 2);
+    add_row(cube, 3, 4, 0, SIDE / 2);
+    for (int square = 0; square < Z_COMMIT_SQUARES; square++) begin
+      bank = 1 + square % 3;
+      y = 16 + 2 * (square / 32);
+      x = 2 * (square % 32);
+      z = (bank + 4 - (y / 4) % 4) % 4 + 8 * (square % 7);
+      add_square(cube, 2, z, x, x + 1, y, y + 1);
+    end
+    cube.decode();
+    return cube;
+  endfunction
+
   // A cube whose first pass filled a queue leaves with all its passes and no overrun, and
   // one whose errors are all single errors in x-lines leaves with every error corrected
   task automatic check_full_queue(bit all_corrected);
@@ -816,17 +850,20 @@ module fec3d_tb;
   // early commits, filling queues 0 and 1, send a last-step flip into each other queue.
   // Seven lightly damaged cubes fill queue 0 early in the first pass and must leave with
   // every pass. One cube, whose first pass leaves queue 0 full, must not be committed early
-  // in its second pass on the first pass's judgment. Seven more cubes, whose 3,200 errors
+  // in its second pass on the first pass's judgment, and one whose first z pass fills queue
+  // 0 must be committed early by a margin of 8 cycles. Seven more cubes, whose 3,200 errors
   // leave too many flips to come for an early commit, are cut in their first pass and take
   // OVERRUNS past 8 before the last cube, whichever of the cubes before overran.
   task automatic run_overrun();
     int counts[4];
     int stale_index;
+    int z_commit_index;
     int first_repeated;
     reference_cube repeated;
     counts = '{1000, 1400, 3200, 525};
     stale_index = 6 + FULL_QUEUE_CUBES;
-    first_repeated = stale_index + 1;
+    z_commit_index = stale_index + 1;
+    first_repeated = z_commit_index + 1;
     apb.write(ADDRESS_IRQ_ENABLE, 32'h7);
     fork
       begin
@@ -842,6 +879,7 @@ module fec3d_tb;
           send_cube(full_queue_step_cube(FULL_QUEUE_STEPS[index]), 0);
         end
         send_cube(stale_commit_cube(), 0);
+        send_cube(z_commit_cube(), 0);
         repeated = new_cube("overrun_repeated", counts[2]);
         for (int index = 0; index < OVERRUNS_REPEATED; index++) begin
           send_cube(repeated, 0);
@@ -861,6 +899,15 @@ module fec3d_tb;
         if (monitor.last_passes != 1 || !monitor.last_overrun || last_passes_end != 1681) begin
           bench_log::error($sformatf("%s: %0d passes, overrun %0b, LAST_END %0d; the second pass must be held by the full queue and cut in window cycle 1,681",
                                      monitor.last_name, monitor.last_passes, monitor.last_overrun, last_passes_end));
+        end
+
+        // early commit of a z pass by 8 cycles
+        follow_cubes_from(z_commit_index, z_commit_index);
+        if (monitor.last_passes != 5 || !monitor.last_overrun || monitor.last_residual != 0 || last_peak < 175 ||
+            last_passes_end != 2033) begin
+          bench_log::error($sformatf("%s: %0d passes, overrun %0b, %0d errors left, queue peak %0d, LAST_END %0d; the full queue of the z pass must be committed early and the sixth pass cut in window cycle 2,033",
+                                     monitor.last_name, monitor.last_passes, monitor.last_overrun, monitor.last_residual,
+                                     last_peak, last_passes_end));
         end
         for (int index = first_repeated; index < first_repeated + OVERRUNS_REPEATED; index++) begin
           follow_cubes_from(index, index);
