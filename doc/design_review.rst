@@ -7,7 +7,7 @@ requirements and the plan. Each finding below is a case that fails on the
 plan as it stood, with the fix taken into the fec3d specification and the
 testbench run (``+test=...``) or flow run that covers it. R1 to R9 come from
 the first review and S1 to S4 from the second. L1 to L4 were found while the
-specification was written. A1 is a change of architecture after the first
+specification was written, and L5 by the timing model's stress cubes. A1 is a change of architecture after the first
 synthesis, which was reviewed in the same way. Where no run can show the
 failing case yet, the row says that it is open and why.
 
@@ -148,17 +148,23 @@ failing case yet, the row says that it is open and why.
        most of the window was left. At 3.5e-3 the mean is 185 flips per bank,
        so most cubes would.
      - high
-     - Early commit. When a queue is full of uncommitted flips and the cycles
-       left cover the worst case of the rest of the pass (every line not yet
-       counted correcting into the fullest bank), the pass is committed at
-       once, and its flips commit as they enter.
-     - ``+test=overrun`` (1,000 errors: a queue full, committed early, all 6
-       passes; 1,400 errors: the bound fails and the cut ends the first
-       pass in window cycle 1,681; both against the model; and 192 errors
-       whose flips all fill one queue in the first pass's last twelve
-       planes, with three flips of other banks in the last read step, which
-       enter empty queues already committed; the cube must be committed
-       early and complete every pass)
+     - Early commit. While a queue is full of uncommitted flips, the pass is
+       committed at once when the cycles left cover the rest of the pass with
+       every flip still to come in the fullest bank. The flips still to come
+       are counted exactly: the pass axis's lines of odd syndrome parity at
+       the start of the pass, which the syndrome stores count, less the
+       flips already queued. The pass's flips then commit as they enter.
+     - ``+test=overrun``: 205 single errors on the first 205 of bank 0's
+       x-lines (queue 0 full in window cycle 450, committed early, first
+       pass ends in cycle 677), the same errors spread over bank 0's lines,
+       this case (177 errors on bank 0's x-lines and 1e-3 on the other
+       banks'), and four cubes that fill queue 0 and then take one more
+       bank-0 error in each of 25 read steps. Each must keep all 6 passes
+       with no overrun and is checked against the model. Also
+       1,000 and 1,400 errors (committed early, 6 and 5 passes), 3,200
+       errors (too many flips to come, cut in window cycle 1,681), and 192
+       errors that fill one queue in the last twelve planes with three flips
+       of other banks in the last read step
    * - S3
      - A core reset of about 5 ns (7 ``clk`` cycles) falls between two
        ``pclk`` edges. The clk side of an event crossing clears, the pclk side
@@ -225,6 +231,20 @@ failing case yet, the row says that it is open and why.
      - ``LAST_END`` gives the convergence cycle when the cube converged.
      - ``+test=converge_late`` on revision A and on revision B's patched RTL
        (``make revision-b-bench``). Revision B's layout is not built yet.
+   * - L5
+     - A first pass fills a queue in its last cycles and is committed early.
+       The early-commit test and the full-queue flag are registered, so in
+       the next pass's first two cycles they still hold the first pass's
+       state, and that pass is committed at once whatever its load. With 600
+       second-pass flips into the full bank it never reaches its barrier, the
+       backstop cuts it with its flips applied, and the cube leaves wrong.
+     - high
+     - The early-commit test of a new pass is held false for its first two
+       cycles.
+     - ``+test=overrun`` (175 errors on bank 0's last x-lines and 600
+       second-pass flips into it: one pass, the second cut in window cycle
+       1,681, against the model) and the timing model's test of the same
+       cube
    * - A1
      - At 32 lanes the decoder core alone synthesised to 86,830 cells, half
        of it hold multiplexers in front of the 11,264 flip-queue flops, and

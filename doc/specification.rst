@@ -174,14 +174,11 @@ synthesis to come nearest to 80,000 placed cells. These were the counts.
      - 16
      - 77,903
      - 87,073 (taps excluded)
-   * - whole design at RTL freeze (run 4, commit f06ed72)
+   * - whole design at RTL freeze, with spare cells (layout of commit
+       5345642)
      - 16
-     - 85,155
-     - 96,923 placed, 109,072 routed (taps and fill excluded)
-   * - whole design with spare cells (run 6, layout of commit 79da2d8)
-     - 16
-     - 85,155
-     - 98,046 placed, 108,679 routed (taps and fill excluded)
+     - 85,626
+     - 97,806 placed, 110,642 routed (taps and fill excluded)
 
 The decoder core alone came to 86,830 cells at 32 lanes, before the rest of
 the design was counted. Half of it was the flip queues, where each of the
@@ -194,28 +191,29 @@ records both (runs 1 and 2).
 
 Planned size. The requirements' 80,000 placed cells are an estimate, and the
 design is larger: 16 lanes is the fewest allowed, and nothing is padded or
-cut to meet the figure. At RTL freeze the pipelining for the placed paths
-and the four-state fixes had added about 7,000 cells, so synthesis gives
-85,155 cells, 6% above the estimate. Placement adds timing and slew repair,
-the ``scan_en`` tree, port buffers and the 590 spare cells, which brings the
-design to 98,046 placed cells. The clock trees and hold repair follow, and
-the routed design has 108,679 cells (run 6, the layout of commit 79da2d8;
-taps and fill left out here and below). The scan swap adds no cell, since
-every register is replaced by its scan twin in place.
+cut to meet the figure. At RTL freeze the pipelining for the placed paths,
+the four-state fixes and the odd-parity counts of the syndrome stores have
+added about 7,700 cells, so synthesis gives 85,626 cells (macros left out),
+7% above the estimate. Placement adds timing and slew repair, the
+``scan_en`` tree, port buffers and the 590 spare cells, which brings the
+design to 97,806 placed cells. The clock trees and hold repair follow, and
+the routed design has 110,642 cells (the layout of commit 5345642; taps and
+fill left out here and below). The scan swap adds no cell, since every
+register is replaced by its scan twin in place.
 
 Cells by unit
 -------------
 
-The table gives each unit's cells at synthesis (commit f06ed72) and in the
-routed layout of run 6. Macros, taps and fill are left out. The last four
+The table gives each unit's cells at synthesis and in the routed layout of
+commit 5345642. Macros, taps and fill are left out. The last four
 columns count the cells that the layout added to the unit, and they are part
 of its routed count. ``scripts/cell_breakdown.py`` made both columns from
 the synthesis netlist and the routed netlist. Registers, clock gates and
 macros carry their unit in their names. Every other cell takes the unit that
 holds most of the named cells its outputs reach through logic. So the split
 between units is an estimate, and logic counts with the registers that take
-its result: asked by inputs first, the lanes would hold 2,287 cells and the
-z former 16,206. The flop and clock-gate counts and the totals are exact.
+its result: asked by inputs first, the lanes would hold 2,156 cells and the
+z former 15,817. The flop and clock-gate counts and the totals are exact.
 
 .. list-table::
    :header-rows: 1
@@ -233,75 +231,75 @@ z former 16,206. The flop and clock-gate counts and the totals are exact.
    * - input stage
      - 1,862
      - 0
-     - 6,445
-     - 8,490
-     - 784
-     - 972
-     - 143
-     - 74
+     - 6,663
+     - 8,978
+     - 705
+     - 1,358
+     - 130
+     - 72
    * - cube store, without the z former
      - 3,399
      - 0
-     - 11,760
-     - 14,932
-     - 1,781
-     - 1,126
-     - 279
-     - 159
+     - 11,766
+     - 14,820
+     - 1,838
+     - 990
+     - 278
+     - 161
    * - z former
      - 4,782
      - 1
-     - 16,956
-     - 21,299
-     - 3,084
-     - 737
-     - 355
-     - 212
+     - 16,944
+     - 22,264
+     - 4,033
+     - 1,166
+     - 229
+     - 208
    * - decode sequencer
-     - 322
+     - 317
      - 0
-     - 1,572
-     - 1,869
-     - 182
-     - 130
-     - 26
-     - 15
+     - 1,620
+     - 1,884
+     - 167
+     - 119
+     - 25
+     - 11
    * - decode lanes
      - 272
      - 0
-     - 642
-     - 1,014
-     - 60
-     - 290
+     - 651
+     - 1,091
+     - 105
+     - 315
      - 22
-     - 1
+     - 2
    * - update network, without the flip queues
      - 4,444
      - 144
-     - 14,703
-     - 17,784
-     - 651
-     - 1,828
-     - 490
-     - 219
+     - 14,085
+     - 16,805
+     - 765
+     - 1,352
+     - 548
+     - 216
    * - flip queues
      - 12,244
      - 704
-     - 21,668
-     - 26,915
-     - 1,807
-     - 1,864
-     - 1,107
-     - 586
-   * - syndrome stores
+     - 21,710
+     - 27,507
      - 1,860
+     - 2,250
+     - 1,223
+     - 593
+   * - syndrome stores
+     - 1,944
      - 24
-     - 7,655
-     - 10,682
-     - 1,563
-     - 1,801
-     - 254
-     - 84
+     - 8,459
+     - 11,812
+     - 2,604
+     - 1,820
+     - 275
+     - 85
    * - lane and network clock gates
      - 0
      - 2
@@ -314,30 +312,30 @@ z former 16,206. The flop and clock-gate counts and the totals are exact.
    * - output stage
      - 299
      - 1
-     - 1,837
-     - 2,874
-     - 649
-     - 254
-     - 36
-     - 2
+     - 1,829
+     - 2,770
+     - 559
+     - 242
+     - 38
+     - 3
    * - reset synchronisers and crossings
      - 482
      - 0
-     - 1,516
-     - 1,788
-     - 244
-     - 24
-     - 47
+     - 1,506
+     - 1,682
+     - 113
+     - 36
+     - 48
      - 23
    * - APB registers
      - 53
      - 0
-     - 365
-     - 429
+     - 357
+     - 424
      - 4
      - 6
-     - 2
-     - 0
+     - 4
+     - 1
    * - spare cells
      - 0
      - 0
@@ -351,30 +349,28 @@ z former 16,206. The flop and clock-gate counts and the totals are exact.
      - 0
      - 0
      - 32
-     - 8
-     - 3
-     - 3
+     - 10
+     - 5
+     - 2
      - 1
      - 0
    * - all cells
-     - 30,019
+     - 30,098
      - 876
-     - 85,155
-     - 108,679
-     - 10,813
-     - 9,035
-     - 2,762
+     - 85,626
+     - 110,642
+     - 12,759
+     - 9,656
+     - 2,821
      - 1,375
 
 The flip queues, with 12,244 entry flops and 704 entry clock gates, are a
 quarter of the design. The z former's cube-wide state and the update
 network come next, and these three also take most of the timing repair and
 the clock tree. The flip queues and the syndrome stores take the most hold
-buffers (1,864 and 1,801); every register-file input needs 50 ps of hold at
-each corner. Besides the units' cells, the layout adds 392 port buffers, and
-the 40 spare flops add to the 30,019 registers of synthesis. These counts
-are from run 6; runs of the same RTL differ by a few hundred cells in
-repair and hold buffers (the layout of commit 5060b07 routed 109,111).
+buffers (2,250 and 1,820); every register-file input needs 50 ps of hold at
+each corner. Besides the units' cells, the layout adds 391 port buffers, and
+the 40 spare flops add to the 30,098 registers of synthesis.
 
 ``LANES`` = 32 is still supported. The sequencer, lanes, stores and network
 are written for either value, and the cycle budget below gives its window
@@ -649,7 +645,6 @@ built and with 32 lanes as the alternative.
      - 107
      - 11
 
-
 The 16-lane figures come from the sustained workload (testbench run
 ``+test=workload``, six cubes at 2,038 ppm). Its figures were
 ``load_cycles`` 266, ``first_pass_cycles`` 289 and ``passes_end_cycle``
@@ -661,20 +656,23 @@ convergence, at 266 cycles each, and the latest sixth pass of the run ended in
 window cycle 555 + 5 x 266 = 1,885, inside the timing model's 1,907 at
 the 99.99th percentile that the table now gives.
 
-The tails and ends of both columns now come from the timing model behind the
+The tails and ends of both columns come from the timing model behind the
 overrun statistics (`Overrun rate`_), which agrees with the RTL cycle for
 cycle at 16 and at 32 lanes. Each is a percentile of its own over 10,000
 cubes at 2e-3, so the end of the last pass is smaller than the sum of the
-tails' percentiles. The six-cube workload's largest first-pass tail of 23
-cycles, and 30 in the long workload of 256 cubes, lie well inside the
-16-lane distribution. With 32 lanes the first pass takes 177 cycles on
-average, and its tail is 74 cycles at the 99.9th percentile where the older
-queueing estimate gave 45, because the built network grants each lane at
-most once every three cycles. No cube of the run overran, but the margin is
-11 cycles where the older estimate gave 42. The 32-lane figures came from ``python3 model/overrun_statistics.py run --out
-DIR --cubes 10000 --seed 1 --lanes 32 --bers 2e-3`` (2.6 minutes of one
-core), whose last pass ended by window cycle 2,010 at the latest, with a cut
-margin of 21 cycles at the least and queue peaks of at most 160.
+tails' percentiles. At 2e-3 no flip queue of these cubes fills, so the early
+commit never acts and its rule does not change these figures. The six-cube
+workload's largest first-pass tail of 23 cycles, and 30 in the long workload
+of 256 cubes, lie well inside the 16-lane distribution. With 32 lanes the
+first pass takes 177 cycles on average, and its tail is 74 cycles at the
+99.9th percentile where the older queueing estimate gave 45, because the
+built network grants each lane at most once every three cycles. No cube of
+the run overran, but the margin is 11 cycles where the older estimate gave
+42. The 32-lane figures came from ``python3
+model/overrun_statistics.py run --out DIR --cubes 10000 --seed 1 --lanes 32
+--bers 2e-3`` at commit 0678ff0 (56 seconds on
+one core). Its last pass ended by window cycle 2,010 at the latest, with a
+cut margin of 21 cycles at the least and queue peaks of at most 160.
 
 The final allowance covers the last pass's flips (a few at most at 2e-3, two
 cycles each), the cut allowance D of the cut rule and the hand-over of the
@@ -801,21 +799,33 @@ The figures below come from a timing model of the decode core in
 model and then plays the cube's window cycle by cycle as the RTL does: the
 read steps and their stall, the lane buffers, the round-robin arbiters of the
 update network, the flip queues with their space and stuck flags, the
-appliers, the barrier, the cut rule and the early commit. The arbiters'
-pointers pass from one window to the next, as they do in the block, so the
-cubes of one bit-error ratio are played as one stream of back-to-back cubes.
+appliers, the barrier, the cut rule and the early commit. For the early
+commit it takes R as the pass's corrections less its flips already queued,
+which is what the odd-parity counts of the syndrome stores give the RTL. The
+arbiters' pointers pass from one window to the next, as they do in the block,
+so the cubes of one bit-error ratio are played as one stream of back-to-back
+cubes.
 
-We compared the model with the RTL on 108 cubes that ``fec3d_model.py
-generate`` wrote. A small testbench drove them back to back into the block in
-the simulator and printed the sequencer's barrier, early commit and cut
-cycles. With 16 lanes these were 4 cubes at 2e-3, 40 at 3e-3, 24 at 3.5e-3
-and 24 at 4e-3, of which 55 were committed early and 16 overran. With
-``LANES`` = 32 another 8 cubes at 2e-3 and 8 at 3e-3 were compared. Every
-barrier, early commit and cut came in the same window cycle in both, and the
-queue peaks, stall cycles, pass counts and overrun flags were equal. Seven of
-these windows are test cases in ``model/tests``, together with a pass that
-corrects nothing (266 cycles), one correction in the last read step (267) and
-a queue that fills in the first read steps (cut in window cycle 1,681).
+We compared the model with the RTL of commit bb95a31 on cubes that
+``fec3d_model.py generate`` wrote, and on four cubes that fill queue 0 early
+in the first pass with few of its flips still to come (one error on each of
+the first 205 x-lines of bank 0, and three cubes with other errors). A
+small testbench drove each set back to back into the block in the simulator
+(Verilator) and printed the sequencer's barrier, early commit and cut cycles,
+its pass count, overrun flag, queue peak, first-pass end and ``passes_end``,
+and the cycles in which the read steps stalled. With 16 lanes these were 91
+windows from 2e-3 to 5e-3, of which 77 were committed early and 12 overran.
+With ``LANES`` = 32 there were 36 windows from 2e-3 to 4e-3, of which 25 were
+committed early and 20 were cut after they had converged. Every figure was
+the same in both. Eight of these windows are test cases in ``model/tests``,
+the cube of 205 errors among them, together with a pass that corrects
+nothing (266 cycles), one correction in the last read step (267) and a queue
+that fills with 4,096 flips still to come (cut in window cycle 1,681). The
+RTL of that commit differs from revision A's only in that it could commit a
+new pass early in its first two cycles, on the last pass's judgment. The
+RTL and the model now both hold the test false in those cycles, and the
+testbench's overrun run has a cube on which they agree (a second pass held
+by a full queue and cut in window cycle 1,681).
 
 .. list-table::
    :header-rows: 1
@@ -837,10 +847,22 @@ a queue that fills in the first read steps (cut in window cycle 1,681).
      - 3.0e-4
      - 3.0e-4
      - 3.0e-4
-   * - cubes whose first pass filled a flip queue (all committed early)
+   * - cubes with a full flip queue (all committed early)
      - 0
      - 48
-     - 5,496
+     - 5,497
+   * - passes committed early (first pass, second pass)
+     - 0
+     - 48 (48, 0)
+     - 5,497 (5,496, 1)
+   * - least margin after an early commit, in cycles
+     - none
+     - 1,080
+     - 1,032
+   * - latest barrier of a pass committed early, window cycle
+     - none
+     - 607
+     - 838
    * - cubes not converged after six passes (all passes completed)
      - 2
      - 3
@@ -848,7 +870,7 @@ a queue that fills in the first read steps (cut in window cycle 1,681).
    * - first pass, cycles: mean, 99.99th percentile, largest
      - 274.9, 310, 310
      - 289.1, 338, 341
-     - 315.3, 374, 376
+     - 315.3, 374, 374
    * - tails of passes 2 to 6 together, 99.99th percentile
      - 6
      - 8
@@ -856,15 +878,15 @@ a queue that fills in the first read steps (cut in window cycle 1,681).
    * - last pass ends by window cycle, 99.99th percentile (largest)
      - 1,907 (1,910)
      - 1,935 (1,938)
-     - 1,971 (1,972)
+     - 1,970 (1,971)
    * - cycles left before the window's last cycle, 99.99th percentile
      - 136
      - 108
-     - 72
+     - 73
    * - cut margin in cycles, 99.99th percentile (smallest)
      - 124 (121)
      - 96 (93)
-     - 60 (59)
+     - 61 (60)
    * - flip-queue peak, 99.99th percentile (largest), of 176
      - 156 (160)
      - 176 (176)
@@ -877,17 +899,25 @@ a queue that fills in the first read steps (cut in window cycle 1,681).
 A percentile is taken by nearest rank, so of 10,000 cubes the 99.99th is the
 second worst. The cut margin is the smallest value of left - (2 max_b (Q_b +
 U_b) + D) over the cycles of the passes that were not committed early, which
-is how far each cube stayed from the cut rule. A full queue costs no
-overrun while the early commit holds, and at 2.5e-3 and 3e-3 every cube
-whose queue filled was committed early and completed its six passes.
+is how far each cube stayed from the cut rule. The margin after an early
+commit is the same quantity over the cycles from the commit to the barrier of
+the committed pass. It shows how far the committed flips stayed from the
+last cycle in which the appliers could still write them all. Every pass that
+was committed early reached its barrier by window cycle 944 (at 4e-3), far
+from the backstop in window cycle 2,042, and no margin after an early commit
+fell below 824 cycles in any run.
 
-An overrun comes from the first pass. When the fullest flip-queue bank
-gathers its 176th flip while too many lines are still to be decoded, the
-early commit condition fails, the lanes stay stalled and the cut rule ends
-the pass in window cycle 1,681, so the cube leaves with no pass. Above 3e-3
-this sets in quickly. These figures come from 2,000 cubes at each BER (same
+A full queue costs stall cycles and no overrun. A cube whose first pass fills
+a queue is committed early, and the rest of the pass goes on at the pace of
+that bank's applier, two cycles a flip. Such a pass ends late, and the
+passes after it start late by as much. A cube therefore overruns only when
+the whole window runs out: its first pass is stretched by a full queue, its
+later passes add their own tails, and the last pass is still running when
+the cut rule ends it, in window cycle 2,033 with empty queues. No cube left
+with no pass completed. These figures come from 2,000 cubes at each BER (same
 run command with ``--cubes 2000 --least-cubes 2000 --bers 3.25e-3 3.5e-3
-3.75e-3 4e-3``).
+3.75e-3 4e-3``). With 2,000 cubes the 99.99th percentile is the largest
+value.
 
 .. list-table::
    :header-rows: 1
@@ -899,32 +929,76 @@ run command with ``--cubes 2000 --least-cubes 2000 --bers 3.25e-3 3.5e-3
      - 3.75e-3
      - 4e-3
    * - overruns
-     - 9
-     - 132
-     - 666
-     - 1,435
-   * - overrun rate per cube
-     - 4.5e-3
-     - 6.6e-2
-     - 0.33
-     - 0.72
+     - 0
+     - 0
+     - 0
+     - 18
+   * - overrun rate per cube (95% upper bound)
+     - 0 (1.5e-3)
+     - 0 (1.5e-3)
+     - 0 (1.5e-3)
+     - 9.0e-3 (1.3e-2)
    * - overruns with no pass completed
-     - 9
-     - 132
-     - 665
-     - 1,429
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cubes with a full flip queue (all committed early)
+     - 1,887
+     - 1,998
+     - 2,000
+     - 2,000
+   * - least margin after an early commit, in cycles
+     - 974
+     - 910
+     - 884
+     - 824
+   * - first pass, cycles, largest
+     - 396
+     - 430
+     - 434
+     - 456
+   * - last pass ends by window cycle, largest of the cubes that completed
+     - 1,992
+     - 2,027
+     - 2,031
+     - 2,032
+   * - cut margin in cycles, smallest
+     - 39
+     - 4
+     - 0
+     - -2 (cut)
+   * - cubes not converged after six passes
+     - 6
+     - 15
+     - 24
+     - 66
 
-Every one of these 2,242 overruns had a fullest first-pass bank of 197 flips
-or more, and none of the 32,640 cubes of both runs with fewer overran. A
-bank's first-pass flips are binomial: each of its 1,024 x-lines is corrected
-in the first pass when it holds an odd number of errors, with probability
+The 18 overruns at 4e-3 completed five passes each, and the reference model
+converges each of them with its sixth. Their first passes took 431 to 456
+cycles, with fullest first-pass banks of 226 to 261 flips, and the cut rule
+ended the sixth pass in window cycle 2,033. Each such cut falls in the final
+pass, which is a z pass, so the copy of the next cube already has the x and
+y stores from that pass's first cycle and the cut takes them back for two
+cycles only. In the comparison with the RTL, 12 windows at 4.5e-3 and 5e-3
+were cut this way, and the 11 windows that followed them matched the model,
+whose load always ends in window cycle 266.
+
+The fullest first-pass bank still sets the length of a stretched first pass,
+since the rest of that pass waits for its applier. A bank's first-pass flips
+are binomial: each of its 1,024 x-lines is corrected in the first pass when
+it holds an odd number of errors, with probability
 (1 - (1 - 2 BER)^64) / 2, and the four banks hold disjoint lines. So the
-chance that the fullest bank reaches 197 is known exactly, and it bounds the
-overrun rate as long as no cube below 197 overruns at the lower BERs. A
-second estimate weights each fullest-bank count with the share of cubes at
-that count that overran in the runs above. It overestimates the rate at the
-lower BERs, where the other banks and the lanes are less loaded (at 3e-3 it
-expects 4 overruns in 10,000 cubes, and none came).
+chance that the fullest bank reaches a given count is known exactly. The
+fullest bank no longer decides an overrun alone, because the window's later
+passes must also fit. The smallest fullest bank of the 18 overruns is 226,
+but cubes with 218 and 222 flips came within 4 and 2 cycles of the cut, so
+that count is no threshold. We take 200 instead. Of the 33,308 cubes of both
+runs with a fullest bank below 200 flips, at every BER, none overran, and
+none ended its last pass after window cycle 2,001, which is 32 cycles short
+of the cut. P(fullest bank >= 200) is therefore a cautious estimate of the
+rate at the lower BERs, whose later passes are lighter than those of the
+runs above.
 
 An instance takes 1.41 GHz / 2,048 = 688,477 cubes a second, and the chip's
 eight instances take 5.51 million.
@@ -945,49 +1019,45 @@ eight instances take 5.51 million.
      - 1,650
      - 1,650
      - 1,650
-   * - P(fullest bank >= 197) per cube
-     - 4.2e-13
-     - 2.4e-6
-     - 1.2e-2
+   * - P(fullest bank >= 200) per cube
+     - 6.1e-14
+     - 6.8e-7
+     - 5.7e-3
    * - the same, chip
-     - 0.20 a day
-     - 13 a second
-     - (above the measured bound)
-   * - weighted estimate per cube
-     - 3.0e-15
-     - 3.3e-8
-     - 4.3e-4
-   * - the same, chip
-     - 1.4e-3 a day (one in about two years)
-     - 0.18 a second (650 an hour)
+     - 0.029 a day (one in about 34 days)
+     - 3.7 a second
      - (above the measured bound)
 
 At the specified 2e-3 the fullest flip queue of any cube stayed 16 entries
-short of full, no cube came within 121 cycles of the cut, and the bound from the fullest bank gives at
-most one overrun in five days for the whole chip. At 2.5e-3 queues start to
-fill. The bound then allows 13 overruns a second for the chip, and the
-weighted estimate gives about one every six seconds. From 3.25e-3 up,
-overruns are frequent.
+short of full, no cube came within 121 cycles of the cut, and the cautious
+estimate from the fullest bank gives one overrun in about a month for the
+whole chip. From 2.5e-3 on queues fill, and up to 3.75e-3 every such cube
+was committed early and completed its passes. Overruns set in near 4e-3,
+and then in the last pass, with five passes completed.
 
 The first table came from ``python3 model/overrun_statistics.py run --out
-DIR --cubes 10000 --seed 1`` at commit 8f43074, which used 11 minutes of one
-core (23 minutes of wall time on a shared core). The run writes one record a
-cube (``cubes.csv``), the summary (``summary.json``) and the report that it
+DIR --cubes 10000 --seed 1`` at commit 0678ff0,
+which took 3.3 minutes on one core (200 seconds). The second came from the
+command above in 70 seconds. The run writes one record a cube
+(``cubes.csv``), the summary (``summary.json``) and the report that it
 prints (``report.txt``). ``python3 model/overrun_statistics.py check DIR``
 fails a result with fewer than 10,000 cubes at a BER, a summary that its
-records do not give, or a record that differs when its cube is played again
-from the pointers stored with it (the worst cubes and a few others), and
-``python3 model/overrun_statistics.py tail DIR...`` gives the fullest-bank
-figures of the last table from the records of both runs. Each cube draws its
-errors from its own generator, seeded by (seed, BER, cube index), so a run
-gives the same figures every time.
+records do not give, a record that differs when its cube is played again
+from the pointers stored with it (the worst cubes and a few others), and any
+cube in which a pass committed early was cut by the backstop. ``python3
+model/overrun_statistics.py tail --threshold 200 DIR...`` gives the
+fullest-bank figures of the last table from the records of both runs, and
+without ``--threshold`` it takes the smallest fullest bank of an overrun.
+Each cube draws its errors from its own generator, seeded by (seed, BER,
+cube index), so a run gives the same figures every time.
 
 The model covers the decode core only. It starts each window with the load
-done in window cycle 266, as the workload measures, and a cut after window
-cycle 2,000 would hold the x and y stores long enough to delay the next
-cube's load, which it does not carry into the next window. It counts those
-cuts, and none came at 3e-3 or below. Revision B stops only converged cubes,
-so its overruns are those of revision A.
+done in window cycle 266, as the workload measures. A cut after window cycle
+2,000 in a pass other than the final one would hold the x and y stores long
+enough to delay the next cube's load, which the model does not carry into
+the next window. It counts the cuts after window cycle 2,000. None came at
+3.75e-3 or below, and the 18 at 4e-3 all fell in the final pass. Revision B
+stops only converged cubes, so its overruns are those of revision A.
 
 Decoding rules
 ==============
@@ -1127,7 +1197,10 @@ bank in the window, which needs a badly damaged cube (`Overrun rate`_).
 The condition is formed from registered occupancies and counts and is
 itself registered, so the commit acts two cycles after the state it judged,
 as the cut does. In those cycles flips only move from R into the queues,
-which leaves the sum unchanged.
+which leaves the sum unchanged. For the same reason a pass can be committed
+early only from its third cycle on, the first in which the registers hold
+its own state rather than the last pass's. A queue that the last pass filled
+is then judged again with the new pass's R.
 
 For example, with 16 lanes, take a cube with one error on each of the first
 205 x-lines of bank 0 in read order and no other error, a bit-error ratio of
@@ -1285,13 +1358,13 @@ the clock paths. The figure comes from two things. The cells' timing tables
 are characterised at input transitions of 5, 10, 20, 40, 80, 160 and 320 ps,
 and 80 ps is the last point before a wide step. Sign-off holds register
 clock pins to 60 ps at the typical corner, and on the routed tree a pin's
-transition at the slow corner is 1.445 times its typical one (median over
-the register clock pins of run 5, from 1.29 to 1.55), so that bar is about
-87 ps at the slow corner. 80 ps keeps the tree within the densely
-characterised range and under the typical-corner bar with room. The
-project's own check holds every tree pin to the SDC's limit at each corner
-(``make own-checks``). On the layout of commit 79da2d8 the worst pin is
-65.0 ps at SS.
+transition at the slow corner is 1.41 times its typical one (median over
+the register clock pins of the layout of commit 5345642, from 1.27 to
+1.53), so that bar is about 84 ps at the slow corner. 80 ps keeps the tree
+within the densely characterised range and under the typical-corner bar.
+The project's own check holds every tree pin to the SDC's limit at each
+corner (``make own-checks``). In whole run 22 the worst pin is 77.6 ps at
+SS.
 
 Clock gates
 -----------
@@ -1406,14 +1479,16 @@ Floorplan
 The outline is a 1.6:1 rectangle, long side east-west, at 56% starting
 utilisation counting macros and synthesised cells. The macros take
 28,524 um^2 (eight of 33.25 x 84 um, two of 16.72 x 84 um and twelve of
-8.36 x 33.6 um). At RTL freeze, synthesis at 16 lanes gives 85,155 cells
-of 14,890 um^2, so the core is (28,524 + 14,890) / 0.56 = 77,474 um^2,
-353.376 x 219.240 um, and the die with its 2.16 um margin is
-357.696 x 223.560 um (79,967 um^2). The outline is fixed from here on: the
-floorplan takes these numbers as given and no longer derives them from the
-synthesised area, so that a resynthesis or an ECO cannot move it. Its outline
-record and the project's own checks still give the starting utilisation that
-the numbers hold, and the locked limits hold the die area between 79,966 and
+8.36 x 33.6 um). The outline was sized from the synthesis at 16 lanes of
+commit f06ed72, 85,155 cells of 14,890 um^2. The core for 56% is then about
+(28,524 + 14,890) / 0.56 = 77,525 um^2, which whole rows and the M5 pitch
+round to 353.376 x 219.240 um (77,474 um^2), and the die with its 2.16 um
+margin is 357.696 x 223.560 um (79,967 um^2). The floorplan takes these
+numbers as given and does not derive them from the synthesised area, so that
+a resynthesis or an ECO cannot move the outline. At RTL freeze synthesis gives
+85,626 cells of 14,972 um^2, which the core holds at 56.1% starting
+utilisation. The outline record and the project's own checks give that
+figure, and the locked limits hold the die area between 79,966 and
 79,967 um^2 for both revisions.
 
 Spare cells
@@ -1460,14 +1535,16 @@ All spare gates are LVT, so that a patch on a ``clk`` path is not the slow
 stage. Their inputs are tied low through ``TIELOx1`` cells, at most 16 inputs
 on one tie cell, and their outputs are left open. The gates and the tie cells
 are marked dont_touch, so no repair removes or resizes them. The spare flops
-are ``SDFHx1`` with D tied low. They are left free for the clock tree builder,
-which hangs them on a leaf of their domain's tree like any other register, and
-the scan stitching puts them in a chain of that domain, so they shift with
-the rest and their QN reaches nothing in functional mode. An ECO reconnects
-a spare's pins and keeps its name, ``spare_REGION_N_KINDk``. A gate whose
-output an ECO replaces is not removed: its output is left open and its
-inputs go to the nearest spare tie net with room, so it becomes a spare of
-its own type (reclaimed) and the base layers stay as they were.
+are ``SDFHx1`` with D tied low, and repair may resize them (one is
+``SDFHx2`` in the layout of commit 5345642). They are left free for the
+clock tree builder, which hangs them on a leaf of their domain's tree like
+any other register, and the scan stitching puts them in a chain of that
+domain, so they shift with the rest and their QN reaches nothing in
+functional mode. An ECO reconnects a spare's pins and keeps its name,
+``spare_REGION_N_KINDk``. A gate whose output an ECO replaces is not
+removed: its output is left open and its inputs go to the nearest spare tie
+net with room, so it becomes a spare of its own type (reclaimed) and the
+base layers stay as they were.
 
 The clusters sit where the plan's ECOs work:
 
@@ -1487,30 +1564,29 @@ The clusters sit where the plan's ECOs work:
 That is 476 gates, 40 flops and 74 tie cells, 590 cells in all (0.5% of the
 routed cells). ECO b as patched needs 8 flops and about 63 gates on
 ``pclk``, and ECO a a few gates on ``clk``, so each fits twice over in its
-region. As built, ECO a takes 17 gates of the seq and field clusters and one
-of an apb cluster, and ECO b 69 gates and 8 flops of the apb clusters
-(whole runs 17 and 18). The integration notes list each cluster's place in
-the signed-off layout.
+region. On the layout of commit 5345642, ECO a takes 10 gates of the seq
+clusters and one of an apb cluster, and ECO b 63 gates and 8 flops of the
+apb clusters. The spare list of each revision's hand-off views gives
+every spare's place and state.
 
 RTL freeze
 ----------
 
-The RTL of revision A was frozen at commit f06ed72, the last commit that
-changed ``rtl/``. The routed runs since then called for no RTL change. Their
-fixes (macro clock buffers, the ``scan_en`` tree, the register files' power
-grid and the timing ECO stage) are all in the layout. Revision B changes
-the RTL only through its patches.
+The RTL of revision A is frozen at commit 1d28de5, the last commit that
+changes ``rtl/``. The layout's own fixes (macro clock buffers, the
+``scan_en`` tree, the register files' power grid and the timing ECO stage)
+are in the flow. Revision B changes the RTL only through its patches.
 
 Data flows from west to east.
 
 - The west strip holds the input stage and the two arriving-syndrome macros,
   with their pins facing the input logic.
-- The cube field runs from about x = 44 um to 230 um in four columns, one per
-  bank index, 46.5 um apart. Buffer 0 lies along the north edge and buffer 1
-  along the south edge. Each 256x256 macro has its signal pins on its west
-  edge (M4), so each faces a 13 um channel that holds its bank-port logic and
-  flip read-modify-write.
-- The band between the two macro rows, 216 - 2 x 84 = 48 um less the macro
+- The cube field runs from about x = 45 um to 233 um in four columns, one per
+  bank index, about 47 um apart. Buffer 0 lies along the north edge and
+  buffer 1 along the south edge. Each 256x256 macro has its signal pins on
+  its west edge (M4), so each faces a channel of about 14 um that holds its
+  bank-port logic and flip read-modify-write.
+- The band between the two macro rows, 136.1 - 86.2 = 49.9 um less the macro
   halos, holds the z former and the flip appliers around the thermal
   keep-out.
 - The decode field, east of the cube field, holds the twelve decode-syndrome
@@ -1522,13 +1598,13 @@ Data flows from west to east.
 
 The chip's thermal sensor takes a 24 x 24 um placement keep-out with an M1 to
 M4 blockage, centred at 35% of the width from the west edge and at mid-height,
-which is about (123, 110) um. It falls into the band between the macro rows,
-inside the second bank column.
+at (125.2, 111.8) um from the die's lower left corner. It falls into the
+band between the macro rows, inside the second bank column.
 
-Pins are placed by edge: the input port on the west edge (130 pins over
-220 um), the output port on the east edge (135 pins), the APB port, ``irq``,
-``pclk`` and ``presetn`` on the north edge, and ``clk``, ``rst_n`` and the scan
-ports at the centre of the south edge.
+Pins are placed by edge: the input port on the west edge (130 pins), the
+output port on the east edge (135 pins), the APB port, ``irq``, ``pclk`` and
+``presetn`` on the north edge, and on the south edge ``clk`` and ``rst_n`` at
+the centre with the scan inputs west of them and the scan outputs east.
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh above the lower
 straps and rails. The static drop is at most 3% on each rail with 6 mW per
@@ -1690,7 +1766,16 @@ second cycle.
 ``+test=overrun`` commits two cubes early, one filling queue 0 and one
 filling queue 1, and each sends one flip in the last read step into every
 other queue. Each of these flips enters an empty queue already committed, so
-all four queues must forward it from the push to the first read level.
+all four queues must forward it from the push to the first read level. Seven
+more cubes fill queue 0 early in the first pass with few of its flips still
+to come, in the first read steps or in later ones, and must be committed
+early and keep every pass. One more fills queue 0 at the end of its first
+pass and sends 600 second-pass flips into it, and its second pass must be
+held and cut in window cycle 1,681, not committed on the first pass's
+judgment. The last corrects nothing in its x and y passes and 416 lines in
+its z pass, whose queue 0 fills and is committed early with 8 cycles to
+spare, so that an odd-line count of the z store that is off by 8 makes the
+pass wait for the cut.
 
 Long workload
 -------------
@@ -1743,7 +1828,9 @@ were 119 to 153, 15 cubes converged after five passes and 17 after six, and
 the last sixth pass ended in window cycle 1,885. The 256-cube run gave 266 to
 296 cycles, peaks of 117 to 153, 170 and 86 cubes, and 1,892. The runs took about 10
 and 23 seconds (``make long-workload LONG_WORKLOAD_CUBES=256`` for the
-second, at commit 8f43074 with the bench's cube-count plusarg). The timing model at 2e-3 gives a mean first pass
+second, at commit 8f43074 with the bench's cube-count plusarg). On the RTL
+of commit 1d28de5 the 32-cube run gave the same figures in 39 seconds; the
+256-cube run was not repeated on it. The timing model at 2e-3 gives a mean first pass
 of 274.9 cycles and a 99.99th percentile of 310, so both runs lie inside its
 distribution.
 
@@ -1820,9 +1907,19 @@ the 6 cubes), and the assertion counts the same number of stops.
 Mutant figures
 --------------
 
-Sign-off's mutant check gave these figures. Each line is one run of
-``signoff run signoff/fec3d.toml --only bench,mutants,coverage`` (``--seed N``
-for the second and third) on the frozen RTL, or of the same command with a
+Sign-off's mutant check gave these figures. On the current RTL (commit
+1d28de5) and the current bench it drew 30 of 30 over all modules and 17 of
+20 in control logic (1 equivalent each) with the default seed, in the CI
+run of commit 857e3db. The control survivors are the three of the default
+seed below. Whole run 22, on the bench before the cube whose z pass is
+committed early by 8 cycles, kept one more over all modules (29 of 30): bit
+3 of the z store's odd-line count stuck at 1 where it enters the pass
+axis's multiplexer, which asks the early commit of a z pass for 16 cycles
+more. Seeds 2 and 3 were not drawn on the current RTL.
+
+The rows below were drawn on the RTL before commit bb95a31. Each is one run
+of ``signoff run signoff/fec3d.toml --only bench,mutants,coverage``
+(``--seed N`` for the second and third), or of the same command with a
 configuration whose design file names revision B's patched copy
 (``make revision-b-sources`` writes it beside the copy). The runs of the
 default seed, seed 2, the first of seed 3 and revision B's default seed had
@@ -1873,7 +1970,9 @@ the added logic (the ``RECENT`` bit of the unconverged count), which
 
 Coverage was 97.95% of lines (1,051 of 1,073) and 99.26% of branches (404 of
 407) in each run on revision A, and 97.96% (1,058 of 1,080) and 99.27% (408
-of 411) on revision B, whose added lines are all covered. The eleven runs
+of 411) on revision B, whose added lines are all covered. On the current RTL
+whole run 22 covered 98.03% of lines (1,097 of 1,119) and 99.30% of
+branches (427 of 430). The eleven runs
 took 26 to 31 s together in those runs (``rtl_simulation_s``), and 24.0 to
 34.6 s with the cut-in-flight cubes on a shared machine, within the 40 s that
 ``design.json`` allows.
@@ -1904,14 +2003,15 @@ behaviour and not on SRAM timing.
 
 The kit gives one set of wire resistance and capacitance, so sign-off's slow
 corner (max RC) and fast corner (min RC) carry the same parasitics. Its
-corners check reads 259.1 pF of wire capacitance at SS and at FF on revision
-A. Every slack at SS and FF therefore varies the cells and not the wires. A
-spread of the wires' delay is measured apart from sign-off, with the net
-delays alone derated late at SS and early at FF (``make wire-spread``). The
-kit states no spread, so 10% is assumed; at that value revision A's worst
-setup slack at SS goes from +32.9 to +30.0 ps and its worst hold slack at FF
-from +10.0 to +3.9 ps, most of it from the clock tree's wires. At 20% eight
-input port registers on ``clk`` miss hold by up to 2.3 ps.
+corners check reads 266.1 pF of wire capacitance at SS and at FF on revision
+A (whole run 22). Every slack at SS and FF therefore varies the cells and
+not the wires. A spread of the wires' delay is measured apart from
+sign-off, with the net delays alone derated late at SS and early at FF
+(``make wire-spread``). The kit states no spread, so 10% is assumed. At
+that value, on the layout of commit 5345642, revision A's worst setup slack
+at SS goes from +28.8 to +25.2 ps and its worst hold slack at FF from +11.8
+to +7.8 ps. At 20% no path fails in functional mode (+21.4 ps of setup at
+SS, +1.8 ps of hold at FF).
 
 Revision B
 ==========
