@@ -34,8 +34,8 @@ Each instance builds its own clock trees from its clock ports, so the chip
 delivers ``clk`` and ``pclk`` to one pin each. The two clocks need no phase
 relation. Every crossing between them is synchronised inside the block.
 
-The trees as built (revision A, whole sign-off run 4, mean arrival at the
-register clock pins from the clock port):
+The trees as built (revision A, the own checks of whole run 22, mean arrival
+at the register clock pins from the clock port):
 
 .. list-table::
    :header-rows: 1
@@ -45,18 +45,18 @@ register clock pins from the clock port):
      - TT
      - FF
    * - ``clk`` insertion
-     - 377.1 ps
-     - 277.8 ps
-     - 222.5 ps
+     - 438.5 ps
+     - 324.9 ps
+     - 261.2 ps
    * - ``pclk`` insertion
-     - 189.5 ps
-     - 141.6 ps
-     - 114.9 ps
+     - 217.4 ps
+     - 163.2 ps
+     - 132.2 ps
 
-The skew between the earliest and latest register of ``clk`` is 40.9 ps at
-SS, and the port registers lie within 13.4 ps of the mean, which is where
+The skew between the earliest and latest register of ``clk`` is 46.0 ps at
+SS, and the port registers lie within 24.4 ps of the mean, which is where
 the port budgets below count from. Every pin of the trees stays within the
-SDC's 80 ps clock-path transition limit (at most 65.0 ps at SS). The chip's
+SDC's 80 ps clock-path transition limit (at most 77.6 ps at SS). The chip's
 own tree must deliver each instance's ``clk`` with the insertion above taken
 into account when it times paths that the chip closes around the block (for
 example, the demapper's registers against ``in_data``).
@@ -124,7 +124,10 @@ Pin map
 
 Every signal pin sits on the die's edge, on M4 along the west and east edges
 and on M5 along the north and south edges; the power pins are the M9 straps.
-Both revisions have the same pins in the same places. The table is read from
+Both revisions have the same pins in the same places. The floorplan places
+them from the netlist within their edges, so this layout's pin places and
+the order along each edge differ from those of release 1.2 (up to 38 um),
+and a chip built on release 1.2's LEF must take the new one. The table is read from
 the hand-off LEF (``handoff/revision_a/fec3d.lef``; coordinates in um from
 the die's lower left corner, pin centres).
 
@@ -138,12 +141,12 @@ the die's lower left corner, pin centres).
    * - west
      - ``in_data[127:0]`` (128), ``in_start``, ``in_valid``
      - M4
-     - y = 87.5 to 116.0
+     - y = 91.5 to 114.5
    * - east
      - ``out_data[127:0]`` (128), ``out_valid``, ``out_start``,
        ``out_passes[3:0]``, ``out_overrun``
      - M4
-     - y = 73.6 to 184.4
+     - y = 70.4 to 171.7
    * - north
      - the APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr[11:0]``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]``,
@@ -179,17 +182,17 @@ drop was held to 3% per rail on its own grid, with 6 mW per 256x256 macro,
 3 mW per 256x128 and 2 mW per 128x64. The chip grid's drop to the block's M9
 adds to that, so the chip's own share must be budgeted on top.
 
-Power: sign-off put revision A at 256.1 mW on the sustained workload at TT
+Power: sign-off put revision A at 254.7 mW on the sustained workload at TT
 (``clk`` 1.41 GHz, ``pclk`` 100 MHz, 2,038 ppm), 212.3 mW of it in the 22
-SRAMs' own views and 3.1 mW leakage (whole run 4). The static drop analysis
+SRAMs' own views and 3.0 mW leakage (whole run 22). The static drop analysis
 takes the SRAMs at 6 mW per 256x256, 3 mW per 256x128 and 2 mW per 128x64,
-as the specification's limits fix them, and gave 1.80% on VDD and 1.44% on
+as the specification's limits fix them, and gave 1.80% on VDD and 1.62% on
 VSS within the block. These power figures rest on typical-only SRAM views
 and are estimates.
 
 The outline is a 1.6:1 rectangle of 357.696 x 223.560 um (79,967 um^2),
-which 56% starting utilisation gave at RTL freeze with 16 lanes. It is fixed
-from then on, and both revisions ship in it. The LEF gives the same outline.
+sized for 56% starting utilisation with 16 lanes. It is fixed, and both
+revisions ship in it. The LEF gives the same outline.
 
 Hand-off views
 ==============
@@ -207,7 +210,7 @@ each revision, and ``handoff/eco_a`` the spare list as ECO a leaves it. The
 sign-off configuration of each build compares these files with the views
 that the build has just written (its ``rebuilt`` check), so the committed
 views are those of the signed-off layout. The GDS, the netlist and the SPEF
-(about 220 MB each for the GDS and each SPEF, 17 MB for the netlist) stay in
+(about 227 MB each for the GDS and each SPEF, 17 MB for the netlist) stay in
 the build.
 
 .. list-table::
@@ -231,9 +234,9 @@ the build.
        ``eco-views-check`` for the ECO builds) fails unless every
        clock-to-output and clock-tree arc falls in delay from SS to TT to FF,
        so that no fast model carries slow delays that would hide hold at the
-       chip's level. On the release build of commit 7594f04 the three models
-       of each revision passed, 816 tables each; ``out_overrun`` from
-       ``clk`` reads 449.8, 329.0 and 260.1 ps at the smallest load.
+       chip's level. On the layout of commit 5345642 the three models of
+       each revision pass, 816 tables each, and ``out_overrun`` from
+       ``clk`` reads 522.3, 387.0 and 309.9 ps at the smallest load.
    * - netlist
      - ``fec3d.v``
      - the routed Verilog netlist with the scan chains
@@ -260,13 +263,14 @@ Liberty views that ends at or starts from a macro pin is an estimate. The
 Liberty views keep the block's 5% on-chip variation.
 
 The kit has one set of wire resistance and capacitance, so the SS and FF
-SPEF files hold the same parasitics (259.1 pF of wire capacitance on
-revision A) and the slow and fast Liberty views differ in their cells
-alone. A wire spread is not in any view. Measured apart, with the block's
-net delays derated by a further 10% late at SS and early at FF, revision
-A's worst hold slack at FF drops from +10.0 to +3.9 ps and revision B's from
-+10.7 to +6.9 ps (``runs/timing-03-wire-spread.rst``). The chip team may
-want to add its own wire margin at the block's ports.
+SPEF files hold the same parasitics (266.1 pF of wire capacitance on
+revision A in whole run 22) and the slow and fast Liberty views differ in
+their cells alone. A wire spread is not in any view. Measured apart, with
+the block's net delays derated by a further 10% late at SS and early at FF,
+revision A's worst hold slack at FF drops from +11.8 to +7.8 ps and revision
+B's from +11.8 to +6.8 ps (``make wire-spread`` on the layout of commit
+5345642). The chip team may want to add its own wire margin at the block's
+ports.
 
 Scan
 ====
@@ -280,9 +284,10 @@ end to end or bring them out in parallel, 256 chains for eight instances.
 
 ``scan_en`` is held by case analysis in both modes, so no timing check covers
 its buffer tree. The project's own check lifts that case analysis in shift
-mode and launches ``scan_en`` at the ``clk`` edge: its latest arrival at any
-of the 30,935 SE pins is 735.5 ps at SS, 512.9 ps at TT and 405.5 ps at FF
-(``make own-checks`` on the layout of commit 5060b07). The tester may change
+mode and launches ``scan_en`` at each clock's edge for the SE pins of that
+clock: its latest arrival at any of the 31,014 SE pins is 705.0 ps at SS,
+500.5 ps at TT and 401.5 ps at FF (``make own-checks`` on the layout of
+commit 5345642). The tester may change
 ``scan_en`` 1 ns after a shift edge and have it settled well before the next
 edge at 10 ns; between the last shift and a capture edge it needs at least
 the SS figure plus the SE setup time, 1 ns with margin.
@@ -334,10 +339,10 @@ included, and only wires and vias change.
      - 0x0B
 
 The ECOs are applied in that order: ECO a on revision A's routed database,
-then ECO b on A+a. Each reconnects spare cells only, 18 gates for ECO a and
-69 gates and 8 flops for ECO b. A gate whose output a patch replaces stays
+then ECO b on A+a. Each reconnects spare cells only, 11 gates for ECO a and
+63 gates and 8 flops for ECO b. A gate whose output a patch replaces stays
 in place with its output cut free and its inputs on a spare tie net, and
-``fec3d_spares.txt`` lists it as reclaimed (two after ECO a, three after
+``fec3d_spares.txt`` lists it as reclaimed (three after ECO a, four after
 ECO b). No cell is added, removed, moved or resized, so the layout outside
 the patched nets is revision A's.
 
@@ -394,9 +399,7 @@ target below rebuilds a revision's routed database, DEF, netlist and GDS
 from the repository, and the digest record holds the SHA-256 of the DEF and
 of the GDS (with the merge's dates set to zero) as signed off. The check
 target compares a rebuild with the record, and ``make signoff`` runs all
-three checks. The table gives the first 16 hex digits of each digest. A
-rebuild from a clean clone repeated all six (``runs/whole-17-18-metal-only.rst``),
-and so did the release build of release 1.2 (``runs/whole-19-21-release-1-2.rst``).
+three checks. The table gives the first 16 hex digits of each digest.
 
 .. list-table::
    :header-rows: 1
@@ -410,20 +413,20 @@ and so did the release build of release 1.2 (``runs/whole-19-21-release-1-2.rst`
      - ``make gds``
      - ``build/fec3d/final``
      - ``signoff/revision_a.digests``, ``make revision-a-check``; DEF
-       b12b8e74ac8014a0..., GDS d58aff78135ae9fb...
-     - whole run 4, and with the release bars in whole runs 6, 14 and 19
+       d81751b31caa0327..., GDS a9ad7312b047adea...
+     - whole run 22
    * - A+a
      - ``make eco-a``
      - ``build/fec3d_eco_a/final``
      - ``signoff/eco_a.digests``, ``make eco-a-check``; DEF
-       1dc6fa4c04bd1c7f..., GDS 2d921086cd2e359f...
-     - whole run 17, and with the release bars in whole run 20
+       a2e67cc18ec8e3e7..., GDS 57f4a8b0cac35862...
+     - whole run 23
    * - B
      - ``make eco-b``
      - ``build/fec3d_revb/final``
      - ``signoff/revision_b.digests``, ``make revision-b-check``; DEF
-       6dd6db63d952885a..., GDS 2d30fbe07b0f582d...
-     - whole run 18, and with the release bars in whole run 21
+       082c935eca7070eb..., GDS 109bbf3b4b7e1079...
+     - whole run 24
 
 ``make eco-a`` and ``make eco-b`` build each round on the one before it, and
 ``make eco-a`` first checks revision A against its record. The netlist of

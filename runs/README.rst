@@ -152,6 +152,17 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - as run 8
      - `whole runs 19 to 21 <whole-19-21-release-1-2.rst>`_
+   * - 13
+     - 5345642 (RTL of 1d28de5: the exact early commit), records in ed75db6
+     - 16
+     - GDS of all three revisions, whole sign-off runs 22 (A), 23 (A+a) and 24 (B) with ``--record``: SIGNOFF PASS
+     - +28.9 (sign-off, A), +22.2 (A+a, B); +20.8 (flow)
+     - 0
+     - +11.8 (all three) at FF (sign-off)
+     - 0
+     - 0
+     - 85,626 / 97,806 (110,642 routed, taps and fill excluded)
+     - `whole runs 22 to 24 <whole-22-24-early-commit.rst>`_
 
 Measurements that changed no layout have records of their own:
 `clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
