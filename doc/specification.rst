@@ -701,8 +701,8 @@ full when it stores 175 flips. A queue that fills with the uncommitted flips
 of a pass therefore reads a peak of 175 or 176 in ``LAST_END[23:16]``, and a
 queue that also holds a committed flip in its output register reads one
 more. A bank reaches 175 first-pass flips in about one cube in 10^7 at
-2e-3. A full queue costs stall cycles, not an overrun, because the pass is
-then committed early (`Early commit`_).
+2e-3. A full queue costs stall cycles, not an overrun, where the
+early-commit condition holds (`Early commit`_).
 
 Committed flips are applied one per bank every two cycles (a read and a write
 of the single-port bank). The first pass's 116 flips per bank take about 230
@@ -907,13 +907,14 @@ was committed early reached its barrier by window cycle 944 (at 4e-3), far
 from the backstop in window cycle 2,042, and no margin after an early commit
 fell below 824 cycles in any run.
 
-A full queue costs stall cycles and no overrun. A cube whose first pass fills
-a queue is committed early, and the rest of the pass goes on at the pace of
-that bank's applier, two cycles a flip. Such a pass ends late, and the
-passes after it start late by as much. A cube therefore overruns only when
-the whole window runs out: its first pass is stretched by a full queue, its
-later passes add their own tails, and the last pass is still running when
-the cut rule ends it, in window cycle 2,033 with empty queues. No cube left
+In these runs a full queue cost stall cycles and no overrun: every cube
+whose first pass filled a queue was committed early, and the rest of the
+pass went on at the pace of that bank's applier, two cycles a flip. Such a
+pass ends late, and the passes after it start late by as much. A cube of
+these runs therefore overran only when the whole window ran out: its first
+pass was stretched by a full queue, its later passes added their own tails,
+and the last pass was still running when the cut rule ended it, in window
+cycle 2,033 with empty queues. No cube left
 with no pass completed. These figures come from 2,000 cubes at each BER (same
 run command with ``--cubes 2000 --least-cubes 2000 --bers 3.25e-3 3.5e-3
 3.75e-3 4e-3``). With 2,000 cubes the 99.99th percentile is the largest
@@ -1191,8 +1192,8 @@ entries, and the pass is not cut by the cut rule. If the condition does not
 hold, the lanes stay stalled. Neither side can then gain on the other,
 because left falls by two in the two cycles in which an applier frees an
 entry and a stalled flip takes it, so the cut rule ends the pass. That
-happens only when the flips still to come could not all be taken by one
-bank in the window, which needs a badly damaged cube (`Overrun rate`_).
+happens only when 2 (max_b (Q_b + U_b) + R) + S + D exceeds the cycles
+left, which needs a badly damaged cube (`Overrun rate`_).
 
 The condition is formed from registered occupancies and counts and is
 itself registered, so the commit acts two cycles after the state it judged,
