@@ -34,8 +34,8 @@ Each instance builds its own clock trees from its clock ports, so the chip
 delivers ``clk`` and ``pclk`` to one pin each. The two clocks need no phase
 relation. Every crossing between them is synchronised inside the block.
 
-The trees as built (revision A, the own checks of whole run 22, mean arrival
-at the register clock pins from the clock port):
+The trees as built (revision A, the own checks beside whole run 25, mean
+arrival at the register clock pins from the clock port):
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ adds to that, so the chip's own share must be budgeted on top.
 
 Power: sign-off put revision A at 254.7 mW on the sustained workload at TT
 (``clk`` 1.41 GHz, ``pclk`` 100 MHz, 2,038 ppm), 212.3 mW of it in the 22
-SRAMs' own views and 3.0 mW leakage (whole run 22). The static drop analysis
+SRAMs' own views and 3.0 mW leakage (whole run 25). The static drop analysis
 takes the SRAMs at 6 mW per 256x256, 3 mW per 256x128 and 2 mW per 128x64,
 as the specification's limits fix them, and gave 1.80% on VDD and 1.62% on
 VSS within the block. These power figures rest on typical-only SRAM views
@@ -264,7 +264,7 @@ Liberty views keep the block's 5% on-chip variation.
 
 The kit has one set of wire resistance and capacitance, so the SS and FF
 SPEF files hold the same parasitics (266.1 pF of wire capacitance on
-revision A in whole run 22) and the slow and fast Liberty views differ in
+revision A in whole run 25) and the slow and fast Liberty views differ in
 their cells alone. A wire spread is not in any view. Measured apart, with
 the block's net delays derated by a further 10% late at SS and early at FF,
 revision A's worst hold slack at FF drops from +11.8 to +7.8 ps and revision
@@ -414,19 +414,19 @@ three checks. The table gives the first 16 hex digits of each digest.
      - ``build/fec3d/final``
      - ``signoff/revision_a.digests``, ``make revision-a-check``; DEF
        d81751b31caa0327..., GDS a9ad7312b047adea...
-     - whole run 22
+     - whole run 25
    * - A+a
      - ``make eco-a``
      - ``build/fec3d_eco_a/final``
      - ``signoff/eco_a.digests``, ``make eco-a-check``; DEF
        a2e67cc18ec8e3e7..., GDS 57f4a8b0cac35862...
-     - whole run 23
+     - whole run 26
    * - B
      - ``make eco-b``
      - ``build/fec3d_revb/final``
      - ``signoff/revision_b.digests``, ``make revision-b-check``; DEF
        082c935eca7070eb..., GDS 109bbf3b4b7e1079...
-     - whole run 24
+     - whole run 27
 
 ``make eco-a`` and ``make eco-b`` build each round on the one before it, and
 ``make eco-a`` first checks revision A against its record. The netlist of

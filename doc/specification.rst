@@ -1364,8 +1364,8 @@ the register clock pins of the layout of commit 5345642, from 1.27 to
 1.53), so that bar is about 84 ps at the slow corner. 80 ps keeps the tree
 within the densely characterised range and under the typical-corner bar.
 The project's own check holds every tree pin to the SDC's limit at each
-corner (``make own-checks``). In whole run 22 the worst pin is 77.6 ps at
-SS.
+corner (``make own-checks``). In the own checks beside whole run 25 the
+worst pin is 77.6 ps at SS.
 
 Clock gates
 -----------
@@ -1910,13 +1910,14 @@ Mutant figures
 
 Sign-off's mutant check gave these figures. On the current RTL (commit
 1d28de5) and the current bench it drew 30 of 30 over all modules and 17 of
-20 in control logic (1 equivalent each) with the default seed, in the CI
-run of commit 857e3db. The control survivors are the three of the default
-seed below. Whole run 22, on the bench before the cube whose z pass is
-committed early by 8 cycles, kept one more over all modules (29 of 30): bit
-3 of the z store's odd-line count stuck at 1 where it enters the pass
-axis's multiplexer, which asks the early commit of a z pass for 16 cycles
-more. Seeds 2 and 3 were not drawn on the current RTL.
+20 in control logic (1 equivalent each) with the default seed, in whole
+run 25, and 30 of 30 and 17 of 20 on A+a and revision B (whole runs 26
+and 27). The control survivors are the three of the default seed below.
+One mutant over all modules, bit 3 of the z store's odd-line count stuck at
+1 where it enters the pass axis's multiplexer, asks the early commit of a z
+pass for 16 cycles more; the cube of ``+test=overrun`` whose z pass is
+committed early by 8 cycles kills it. Seeds 2 and 3 were not drawn on the
+current RTL.
 
 The rows below were drawn on the RTL before commit bb95a31. Each is one run
 of ``signoff run signoff/fec3d.toml --only bench,mutants,coverage``
@@ -1972,7 +1973,7 @@ the added logic (the ``RECENT`` bit of the unconverged count), which
 Coverage was 97.95% of lines (1,051 of 1,073) and 99.26% of branches (404 of
 407) in each run on revision A, and 97.96% (1,058 of 1,080) and 99.27% (408
 of 411) on revision B, whose added lines are all covered. On the current RTL
-whole run 22 covered 98.03% of lines (1,097 of 1,119) and 99.30% of
+whole run 25 covered 98.03% of lines (1,097 of 1,119) and 99.30% of
 branches (427 of 430). The eleven runs
 took 26 to 31 s together in those runs (``rtl_simulation_s``), and 24.0 to
 34.6 s with the cut-in-flight cubes on a shared machine, within the 40 s that
@@ -2005,7 +2006,7 @@ behaviour and not on SRAM timing.
 The kit gives one set of wire resistance and capacitance, so sign-off's slow
 corner (max RC) and fast corner (min RC) carry the same parasitics. Its
 corners check reads 266.1 pF of wire capacitance at SS and at FF on revision
-A (whole run 22). Every slack at SS and FF therefore varies the cells and
+A (whole run 25). Every slack at SS and FF therefore varies the cells and
 not the wires. A spread of the wires' delay is measured apart from
 sign-off, with the net delays alone derated late at SS and early at FF
 (``make wire-spread``). The kit states no spread, so 10% is assumed. At

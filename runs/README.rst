@@ -163,6 +163,17 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - 85,626 / 97,806 (110,642 routed, taps and fill excluded)
      - `whole runs 22 to 24 <whole-22-24-early-commit.rst>`_
+   * - 14
+     - a54fba1 (the layout of 5345642, one ``make signoff`` from a clean clone), no layout change
+     - 16
+     - GDS of all three revisions rebuilt to their digests, whole sign-off runs 25 (A), 26 (A+a) and 27 (B) with ``--record``, all 14 own checks: ``make signoff: passed``
+     - +28.9 (sign-off, A), +22.2 (A+a, B)
+     - 0
+     - +11.8 (all three) at FF (sign-off)
+     - 0
+     - 0
+     - as run 13
+     - `whole runs 25 to 27 <whole-25-27-one-run.rst>`_
 
 Measurements that changed no layout have records of their own:
 `clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
