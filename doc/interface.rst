@@ -425,7 +425,10 @@ Registers
 A window-cycle field reads 2,047 when the cube never reached that point, for
 example the first pass's barrier of a cube that was cut in its first pass.
 With ``PASS_LIMIT`` = 0 both [10:0] fields give the cycle at which the load
-and copy ended. ``CTRL`` reads back the value written. Bits outside the
+and copy ended. The queue peak [23:16] counts flips, which only corrections
+make, so it reads 0 for a cube in which no pass finds a correction (one
+whose x, y and z passes correct nothing never changes) and for a cube
+decoded with ``PASS_LIMIT`` = 0. ``CTRL`` reads back the value written. Bits outside the
 listed fields read 0 and ignore writes.
 ``LAST_END`` gives the convergence cycle rather than the end of the passes
 that follow it, so that both revisions read the same.

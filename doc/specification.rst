@@ -1628,8 +1628,14 @@ Verification
 The self-checking testbench (``tb/``) drives the ports, checks every output
 cube bit for bit against the reference model at the pass count that the
 block reports, and checks the timing of each window against the rules
-above. Its eleven runs are listed in ``design.json``. The workload run gives the
-figures that sign-off holds to the goals (cube interval, latency, overruns,
+above. After each cube it reads ``LAST_CUBE``, ``LAST_TIMING`` and
+``LAST_END`` (fec3d interface, section Registers) and holds them to the
+reference and to those rules. The queue peak must read 0 for a cube in
+which no pass of the reference's decoding corrects a bit and for a cube
+decoded with ``PASS_LIMIT`` = 0;
+the two cubes without errors of ``+test=gaps`` and the ``PASS_LIMIT`` = 0
+cube of ``+test=apb`` are such cubes. The testbench's eleven runs are
+listed in ``design.json``. The workload run gives the figures that sign-off holds to the goals (cube interval, latency, overruns,
 missed iterations, bit-error ratio) and the activity for the power figure.
 Sign-off runs the testbench on the RTL and on the synthesised and routed
 netlists, and measures coverage and plants mutants.

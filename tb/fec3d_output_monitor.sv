@@ -50,6 +50,7 @@ module fec3d_output_monitor (
   bit last_converged;
   bit last_recent;
   int last_corrections;
+  int last_all_pass_corrections;
   int last_limit;
   int last_converged_after;
   int last_quiet_from;
@@ -90,6 +91,7 @@ module fec3d_output_monitor (
     last_converged = 1'b0;
     last_recent = 1'b0;
     last_corrections = 0;
+    last_all_pass_corrections = 0;
     last_limit = 0;
     last_converged_after = NOT_CONVERGED;
     last_quiet_from = 0;
@@ -132,6 +134,7 @@ module fec3d_output_monitor (
     last_converged = 1'b0;
     last_recent = 1'b0;
     last_corrections = 0;
+    last_all_pass_corrections = 0;
   endfunction
 
   function automatic void start_cube();
@@ -207,6 +210,7 @@ module fec3d_output_monitor (
     last_recent = current.recent(passes);
     recent_cubes += last_recent ? 1 : 0;
     last_corrections = current.corrections_in(passes);
+    last_all_pass_corrections = current.corrections_in(MOST_PASSES);
     last_residual = current.residual_errors(passes);
     mismatches = 0;
     word = 0;

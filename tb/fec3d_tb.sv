@@ -443,6 +443,14 @@ module fec3d_tb;
       bench_log::error($sformatf("%s: phases out of order: load %0d, first pass end %0d, last pass end %0d", where, load, first_end, passes_end));
     end
     check_timing_fields(where, load, first_end, passes_end);
+    // The flip queues hold the flips of corrections, and every committed flip of the
+    // cube before was applied by the end of its window. A cube whose x, y and z passes
+    // correct nothing never changes, so none of its passes queues a flip, and a cube
+    // decoded with PASS_LIMIT = 0 runs no pass: each reads a peak of 0.
+    if ((monitor.last_limit == 0 || monitor.last_all_pass_corrections == 0) && peak != 0) begin
+      bench_log::error($sformatf("%s: queue peak %0d with pass limit %0d and %0d corrections in all passes; no flip entered a queue",
+                                 where, peak, monitor.last_limit, monitor.last_all_pass_corrections));
+    end
     $display("cube %0d registers: load %0d, first pass end %0d, passes end %0d, queue peak %0d",
              monitor.cubes_out, load, first_end, passes_end, peak);
     if (load > load_cycles_most) begin
