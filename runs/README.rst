@@ -181,3 +181,5 @@ readings on its copy of the sequential Liberty against a copy that keeps the
 clock gate's condition, on the layout of release 1.0).
 `Wire spread <timing-03-wire-spread.rst>`_ times revisions A and B with
 their wire delays spread by 10% and 20% over the signed-off derate.
+`Queue peak <bench-03-queue-peak.rst>`_ shows the bench's check of the
+queue peak of a cube without flips failing on a fault in the sequencer.
