@@ -1915,10 +1915,12 @@ Mutant figures
 --------------
 
 Sign-off's mutant check gave these figures. On the current RTL (commit
-1d28de5) and the current bench it drew 30 of 30 over all modules and 17 of
-20 in control logic (1 equivalent each) with the default seed, in whole
-run 25, and 30 of 30 and 17 of 20 on A+a and revision B (whole runs 26
-and 27). The control survivors are the three of the default seed below.
+1d28de5) it drew 30 of 30 over all modules and 17 of 20 in control logic
+(1 equivalent each) with the default seed, in whole run 25, and 30 of 30
+and 17 of 20 on A+a and revision B (whole runs 26 and 27). The current
+bench (commit 8985f3d) gave the same figures with the same survivors in
+whole run 28 (revision A) and in the runs of the bench's checks on A+a and
+revision B that followed it. The control survivors are the three of the default seed below.
 One mutant over all modules, bit 3 of the z store's odd-line count stuck at
 1 where it enters the pass axis's multiplexer, asks the early commit of a z
 pass for 16 cycles more; the cube of ``+test=overrun`` whose z pass is
@@ -1983,7 +1985,8 @@ whole run 25 covered 98.03% of lines (1,097 of 1,119) and 99.30% of
 branches (427 of 430). The eleven runs
 took 26 to 31 s together in those runs (``rtl_simulation_s``), and 24.0 to
 34.6 s with the cut-in-flight cubes on a shared machine, within the 40 s that
-``design.json`` allows.
+``design.json`` allows. In whole run 28, on a machine that ran its sign-off
+about twice as slowly, they took 42 s, which sign-off reports as a note.
 
 With seed 3 the draw over all modules still keeps exactly the 26 of 30 that
 the check needs. Every survivor of the three draws is one of those listed in

@@ -174,6 +174,17 @@ rest on the SRAMs' typical-only views are estimates.
      - 0
      - as run 13
      - `whole runs 25 to 27 <whole-25-27-one-run.rst>`_
+   * - 15
+     - 8985f3d (the layout of 5345642, the bench's queue-peak check), no layout change
+     - 16
+     - GDS of all three revisions rebuilt to their digests, whole sign-off run 28 (A) with ``--record``: SIGNOFF PASS, all 14 own checks passed; ``make signoff`` stopped before the runs of A+a and B, whose bench, gatesim, coverage and mutants checks passed instead
+     - +28.9 (sign-off, A)
+     - 0
+     - +11.8 at FF (sign-off, A)
+     - 0
+     - 0
+     - as run 13
+     - `whole run 28 <whole-28-queue-peak-bench.rst>`_
 
 Measurements that changed no layout have records of their own:
 `clock gate condition <timing-02-clock-gate-condition.rst>`_ (the flow's
